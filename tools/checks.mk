@@ -21,8 +21,10 @@ count-instances:
 
 xprop: xprop-rtl xprop-netlist
 
+XPROP_RTL ?= $(CHECKS_ROOT)/rtl
+
 xprop-rtl:
-	$(CHECKS_ROOT)/tools/xprop.sh rtl $(CHECKS_ROOT)/rtl $(CHECKS_DIR)/xprop_rtl
+	$(CHECKS_ROOT)/tools/xprop.sh rtl $(XPROP_RTL) $(CHECKS_DIR)/xprop_rtl
 
 xprop-netlist:
 	$(CHECKS_ROOT)/tools/xprop.sh netlist $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECKS_DIR)/xprop_netlist

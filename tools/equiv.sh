@@ -5,13 +5,15 @@ set -euo pipefail
 
 level=$1
 netlist=${2:-build/synth/$level/synth.v}
-stages=build/synth/$level/stages
+rtl=${EQUIV_RTL:-rtl}
+synth_dir=${EQUIV_SYNTH:-build/synth/$level}
+stages=$synth_dir/stages
 vts=${SYNTH_VTS:-LVT RVT}
 
 # A layout netlist has stitched chains and repair cells of every Vt. Its scan
 # outputs are taken off both designs, since the RTL ties them low.
 final=0
-if [ "$netlist" != "build/synth/$level/synth.v" ]; then
+if [ "$netlist" != "$synth_dir/synth.v" ]; then
     final=1
     vts="LVT RVT SLVT"
 fi
@@ -21,6 +23,7 @@ project=$(pwd)
 # work in the real folder, inputs one folder below, since the checker refuses links
 work=$(realpath -m build/synth/equiv_$level)
 [ $final = 1 ] && work=$(realpath -m build/synth/equiv_final_$level)
+[ -n "${EQUIV_WORK:-}" ] && work=$(realpath -m "$EQUIV_WORK")
 rm -rf "$work"
 mkdir -p "$work/in"
 if [ $final = 1 ]; then
@@ -55,9 +58,9 @@ fi
 
 # write the reference from the RTL
 echo "equiv: reference of $level"
-sources=(rtl/ipe_pkg.sv)
-for file in rtl/*.sv; do
-    [ "$file" = rtl/ipe_pkg.sv ] || sources+=("$file")
+sources=("$rtl/ipe_pkg.sv")
+for file in "$rtl"/*.sv; do
+    [ "$file" = "$rtl/ipe_pkg.sv" ] || sources+=("$file")
 done
 lib_flags=()
 for lib in "${libs[@]}"; do

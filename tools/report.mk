@@ -6,7 +6,7 @@ TOP_REPORT_STAGE ?= 6_final
 # $(1) work folder, $(2) results folder, $(3) stage file, $(4) libraries
 define flow_report
 	@LAYOUT_ODB=$(2)/$(3).odb LAYOUT_SDC=$(2)/$(3).sdc PLATFORM_DIR=$(PNR_PLATFORM) \
-	  LAYOUT_STAGE=$(if $(filter 5_route 6_final,$(3)),route,place) REPORT_JSON=$(1)/flow_report.json $(4) \
+	  LAYOUT_STAGE=$(if $(filter 5_route 6_1_fill 6_final,$(3)),route,place) REPORT_JSON=$(1)/flow_report.json $(4) \
 	  $(PNR_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/scripts/flow_report.tcl > $(1)/flow_report.log 2>&1
 	@grep "^flow report" $(1)/flow_report.log
 endef

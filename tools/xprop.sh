@@ -24,7 +24,7 @@ case "$mode" in
     work="${4:-$root/build/checks/xprop_netlist}"
     mkdir -p "$work"
     python3 "$root/scripts/cell_models.py" --out "$work/cells.v"
-    sources=("$work/cells.v" "$root/rtl/ipe_pkg.sv" "$top_netlist" "$slice_netlist")
+    sources=("$work/cells.v" "${XPROP_PACKAGE:-$root/rtl/ipe_pkg.sv}" "$top_netlist" "$slice_netlist")
     ;;
   *)
     echo "xprop: FAIL, mode $mode is neither rtl nor netlist"
@@ -38,7 +38,7 @@ for file in "${sources[@]}"; do
     exit 1
   fi
 done
-sources+=("$root"/sram/*.sv "$root/tb/xprop_tb.sv")
+sources+=("$root"/sram/*.sv "${XPROP_BENCH:-$root/tb/xprop_tb.sv}")
 printf '%s\n' "${sources[@]}" > "$work/files.f"
 
 # run from all-unknown registers, four-state
