@@ -17,7 +17,8 @@ WORD_MASK = (1 << 64) - 1
 CRC32C_POLY = 0x82F63B78
 CRC32_POLY = 0xEDB88320
 
-ID_VALUE = 0x1FE00001
+# ID of each revision; revision 2 refuses a run count above MAX_COUNT
+ID_VALUES = {1: 0x1FE00001, 2: 0x1FE00002}
 ADDR_ID = 0x000
 ADDR_CONFIG = 0x004
 ADDR_RUN_BASE = 0x100
@@ -239,7 +240,10 @@ class Slice:
 
 class IpeModel:
 
-    def __init__(self, strict=False, engines=ENGINES):
+    def __init__(self, strict=False, engines=ENGINES, revision=1):
+        if revision not in ID_VALUES:
+            raise ValueError(f"no revision {revision}")
+        self.revision = revision
         self.engines = engines
         self.slices = [Slice(s, strict) for s in range(SLICES)]
         self.next_seq = 0
@@ -285,7 +289,7 @@ class IpeModel:
         if addr & 0x3:
             return SLVERR, 0
         if addr == ADDR_ID:
-            return OKAY, ID_VALUE
+            return OKAY, ID_VALUES[self.revision]
         if addr == ADDR_CONFIG:
             return OKAY, (self.engines & 0xFF) | (SLICES << 8) | (LEVELS << 16)
         index = self.run_index(addr)
@@ -315,6 +319,9 @@ class IpeModel:
         if strobe & 0x8:
             count = (count & 0x0FF) | (((data >> 24) & 0x1) << 8)
 
+        # revision 1 stores an oversized count as MAX_COUNT, revision 2 refuses it
+        if count > MAX_COUNT and self.revision >= 2:
+            return SLVERR
         slice_state.base[run] = base
         slice_state.count[run] = min(count, MAX_COUNT)
         return OKAY

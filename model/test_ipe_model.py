@@ -232,6 +232,36 @@ def test_run_count_saturates_at_256():
     assert model.axi_read(addr)[1] == 256 << 16
 
 
+def test_revision_2_id():
+    assert m.IpeModel(revision=2).axi_read(m.ADDR_ID) == (m.OKAY, 0x1FE00002)
+
+
+def test_revision_2_refuses_count_above_256():
+    model = m.IpeModel(revision=2)
+    addr = m.run_reg_addr(2, 5)
+    assert model.axi_write(addr, 0x0100_0155) == m.OKAY
+    assert model.axi_read(addr)[1] == 0x0100_0155
+    for data, strobe in ((0x0101_0000, 0xF), (0x01FF_0000, 0xF), (0x0001_0000, 0x4)):
+        assert model.axi_write(addr, data, strobe) == m.SLVERR
+        assert model.axi_read(addr)[1] == 0x0100_0155
+
+
+def test_revision_2_strobe_3_alone():
+    model = m.IpeModel(revision=2)
+    addr = m.run_reg_addr(0, 1)
+    assert model.axi_write(addr, 0x0000_0007, 0xF) == m.OKAY
+    assert model.axi_write(addr, 0x0100_0000, 0x8) == m.OKAY
+    assert model.axi_read(addr)[1] == 0x0100_0007
+    assert model.axi_write(addr, 0x0001_0007, 0xF) == m.OKAY
+    assert model.axi_write(addr, 0x0100_0000, 0x8) == m.SLVERR
+    assert model.axi_read(addr)[1] == 0x0001_0007
+
+
+def test_unknown_revision():
+    with pytest.raises(ValueError):
+        m.IpeModel(revision=3)
+
+
 @pytest.mark.parametrize("addr", [0x008, 0x0FC, 0x180, 0xFFC, 0x101, 0x102])
 def test_slverr_addresses(addr):
     model = m.IpeModel()
