@@ -1,4 +1,4 @@
-# Hand-off views of both levels
+# Hand-off views of each level
 
 VIEWS_DIR ?= $(PNR_ROOT)/build/views
 VIEWS_WORK ?= $(PNR_ROOT)/build/views_work
@@ -20,14 +20,37 @@ VIEWS_CELLS_ff = $(FAST_CELL_LIBS)
 VIEWS_SLICE_MODEL_ss = $(SLICE_RESULTS)/ipe_slice_slow.lib
 VIEWS_SLICE_MODEL_tt = $(SLICE_RESULTS)/ipe_slice_typical.lib
 VIEWS_SLICE_MODEL_ff = $(SLICE_RESULTS)/ipe_slice_fast.lib
-views_macros = $(if $(filter ipe_top,$(1)),$(TOP_RAMS) $(VIEWS_SLICE_MODEL_$(2)),$(SLICE_RAMS))
+views_macros = $(if $(filter ipe_top,$(VIEWS_DESIGN_$(1))),$(TOP_RAMS) $(VIEWS_SLICE_MODEL_$(2)),$(SLICE_RAMS))
 views_libs = $(VIEWS_CELLS_$(2)) $(call views_macros,$(1),$(2))
 
-# Layout, clocks and scan of each level
+# Design, layout, synthesis and proof of each level. The first functional ECO
+# of the top is a level of its own (ipe_top_eco1) whose design stays ipe_top.
+VIEWS_DESIGN_ipe_slice = ipe_slice
+VIEWS_DESIGN_ipe_top = ipe_top
+VIEWS_DESIGN_ipe_top_eco1 = ipe_top
 VIEWS_LAYOUT_ipe_slice = $(SLICE_RESULTS)
 VIEWS_LAYOUT_ipe_top = $(TOP_RESULTS)
+VIEWS_LAYOUT_ipe_top_eco1 = $(ECO_RESULTS)
 VIEWS_PNR_ipe_slice = $(SLICE_WORK)
 VIEWS_PNR_ipe_top = $(TOP_WORK)
+VIEWS_PNR_ipe_top_eco1 = $(ECO_DIR)
+VIEWS_SYNTH_ipe_slice = $(SYNTH_DIR)/ipe_slice
+VIEWS_SYNTH_ipe_top = $(SYNTH_DIR)/ipe_top
+VIEWS_SYNTH_ipe_top_eco1 = $(ECO_SYNTH)
+VIEWS_RTL_ipe_slice = rtl
+VIEWS_RTL_ipe_top = rtl
+VIEWS_RTL_ipe_top_eco1 = $(ECO_SRC)/rtl
+VIEWS_PROOF_ipe_slice = equiv-final
+VIEWS_PROOF_ipe_top = equiv-final
+VIEWS_PROOF_ipe_top_eco1 = eco-equiv
+
+# Netlist that each layout started from. The ECO took the routed release 1.0
+# top onto eco_netlist.v.
+VIEWS_START_ipe_slice = $(SLICE_RESULTS)/1_2_yosys.v
+VIEWS_START_ipe_top = $(TOP_RESULTS)/1_2_yosys.v
+VIEWS_START_ipe_top_eco1 = $(ECO_DIR)/eco_netlist.v
+
+# Clocks and scan of each design and level
 VIEWS_CLOCKS_ipe_slice = clk 714
 VIEWS_CLOCKS_ipe_top = clk 714 axi_clk 1428
 VIEWS_MODE_CLOCKS_ipe_slice_func = core_clk
@@ -37,24 +60,32 @@ VIEWS_MODE_CLOCKS_ipe_top_shift = scan_clk
 VIEWS_SCAN_ipe_slice = scan-chains-slice CHECK_SLICE_NETLIST=$(VIEWS_DIR)/ipe_slice/ipe_slice_final.v
 VIEWS_SCAN_ipe_top = scan-chains-top CHECK_TOP_NETLIST=$(VIEWS_DIR)/ipe_top/ipe_top_final.v \
   CHECK_SLICE_NETLIST=$(VIEWS_DIR)/ipe_slice/ipe_slice_final.v
+VIEWS_SCAN_ipe_top_eco1 = scan-chains-top CHECK_TOP_NETLIST=$(VIEWS_DIR)/ipe_top_eco1/ipe_top_eco1_final.v \
+  CHECK_SLICE_NETLIST=$(VIEWS_DIR)/ipe_slice/ipe_slice_final.v
 VIEWS_SCAN_BENCH_ipe_slice = $(VIEWS_WORK)/ipe_slice/scan_slice/scan_shift_tb.sv
 VIEWS_SCAN_BENCH_ipe_top = $(VIEWS_WORK)/ipe_top/scan_top/scan_shift_tb.sv
+VIEWS_SCAN_BENCH_ipe_top_eco1 = $(VIEWS_WORK)/ipe_top_eco1/scan_top/scan_shift_tb.sv
 VIEWS_SCAN_BLOCKS_ipe_top = ipe_slice $(VIEWS_DIR)/ipe_slice/ipe_slice_scan.txt
 VIEWS_GDS_BLOCKS_ipe_top = --block ipe_slice=$(VIEWS_DIR)/ipe_slice/ipe_slice.gds
 
 # Inputs of each level, each with the target that writes it
-views_layout_inputs = $(foreach stage,6_final.odb 6_final.def 6_final.gds 1_2_yosys.v,$(VIEWS_LAYOUT_$(1))/$(stage)=$(2)) \
-  $(SYNTH_DIR)/$(1)/synth.v=synth-$(3) $(SYNTH_DIR)/$(1)/run.txt=synth-$(3) \
+# $(1) level, $(2) target of the layout, $(3) target of the synthesized netlist, $(4) inputs that the layout started from
+views_layout_inputs = $(foreach stage,6_final.odb 6_final.def 6_final.gds,$(VIEWS_LAYOUT_$(1))/$(stage)=$(2)) $(4) \
+  $(VIEWS_SYNTH_$(1))/synth.v=$(3) $(VIEWS_SYNTH_$(1))/run.txt=$(3) \
   $(foreach library,$(wildcard $(LIB_DIR)/*.lib) $(REMOVED_CELLS),$(library)=libs)
-VIEWS_INPUTS_ipe_slice = $(call views_layout_inputs,ipe_slice,gds-slice,slice)
-VIEWS_INPUTS_ipe_top = $(call views_layout_inputs,ipe_top,gds-top,top) $(VIEWS_INPUTS_ipe_slice) \
+VIEWS_INPUTS_ipe_slice = $(call views_layout_inputs,ipe_slice,gds-slice,synth-slice,$(VIEWS_START_ipe_slice)=gds-slice)
+VIEWS_INPUTS_SLICE = $(VIEWS_INPUTS_ipe_slice) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SLICE_MODEL_$(corner))=views-slice) \
   $(foreach view,ipe_slice.lef ipe_slice.gds ipe_slice_final.v ipe_slice_scan.txt $(foreach corner,$(VIEWS_CORNERS),ipe_slice_$(corner).lib),$(VIEWS_DIR)/ipe_slice/$(view)=views-slice-handoff)
+VIEWS_INPUTS_ipe_top = $(call views_layout_inputs,ipe_top,gds-top,synth-top,$(VIEWS_START_ipe_top)=gds-top) $(VIEWS_INPUTS_SLICE)
+VIEWS_INPUTS_ipe_top_eco1 = $(call views_layout_inputs,ipe_top_eco1,eco-finish,synth-eco,$(ECO_RESULTS)/6_1_fill.odb=eco-layout \
+  $(VIEWS_START_ipe_top_eco1)=eco-layout $(TOP_RESULTS)/6_final.odb=gds-top $(TOP_RESULTS)/6_final.v=gds-top) $(VIEWS_INPUTS_SLICE)
 
 VIEWS_CHECKS = $(foreach corner,$(VIEWS_CORNERS),view-$(corner)) $(foreach mode,$(VIEWS_MODES),sdc-$(mode)) \
   scan-shift scan-trace supplies gds cells-synth cells-final cells-lvs libraries equivalence
 VIEWS_CHECKS_ipe_slice = $(VIEWS_CHECKS)
 VIEWS_CHECKS_ipe_top = $(VIEWS_CHECKS) $(foreach corner,$(VIEWS_CORNERS),slice-views-$(corner))
+VIEWS_CHECKS_ipe_top_eco1 = $(VIEWS_CHECKS_ipe_top)
 
 views_failed = || { tail -20 $(1); echo "views: FAIL, log in $(1)"; exit 1; }
 
@@ -81,7 +112,7 @@ define views_copy
 	@cp $(VIEWS_LAYOUT_$(1))/6_final.odb $(VIEWS_DIR)/$(1)/$(1).odb
 	@cp $(VIEWS_LAYOUT_$(1))/6_final.def $(VIEWS_DIR)/$(1)/$(1).def
 	@cp $(VIEWS_LAYOUT_$(1))/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
-	@cp $(SYNTH_DIR)/$(1)/synth.v $(VIEWS_DIR)/$(1)/$(1)_synth.v
+	@cp $(VIEWS_SYNTH_$(1))/synth.v $(VIEWS_DIR)/$(1)/$(1)_synth.v
 	@cp $(LIB_DIR)/*.lib $(REMOVED_CELLS) $(VIEWS_DIR)/$(1)/lib/
 	@cp scripts/restrict_lib.py scripts/check_cells.py $(VIEWS_DIR)/$(1)/scripts/
 endef
@@ -103,7 +134,7 @@ define views_corner
 	@echo "views: $(1) $(VIEWS_NAME_$(2)) corner"
 	@VIEW_CORNER=$(VIEWS_NAME_$(2)) CORNER_LIBS="$(call views_libs,$(1),$(2))" LAYOUT_ODB=$(VIEWS_DIR)/$(1)/$(1).odb \
 	  PLATFORM_DIR=$(PNR_PLATFORM) VIEW_EXTRACT=$(3) VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(if $(filter 1,$(3)),$(2),ss).spef \
-	  VIEW_SDC=$(PNR_ROOT)/constraints/$(1)_func.sdc VIEW_LIB=$(VIEWS_DIR)/$(1)/$(1)_$(2).lib VIEW_LIBRARY=$(1)_$(2) \
+	  VIEW_SDC=$(PNR_ROOT)/constraints/$(VIEWS_DESIGN_$(1))_func.sdc VIEW_LIB=$(VIEWS_DIR)/$(1)/$(1)_$(2).lib VIEW_LIBRARY=$(1)_$(2) \
 	  VIEW_INSERTION=$(VIEWS_WORK)/$(1)/insertion_$(2).txt VIEW_CONSTANTS=$(VIEWS_WORK)/$(1)/constants_$(2).txt $(4) \
 	  $(VIEWS_RUN) $(VIEWS_SCRIPTS)/handoff_views.tcl > $(VIEWS_WORK)/$(1)/corner_$(2).log 2>&1 \
 	  $(call views_failed,$(VIEWS_WORK)/$(1)/corner_$(2).log)
@@ -117,7 +148,7 @@ define views_mode
 	@echo "views: $(1) $(2) constraints"
 	@SLOW_LIBS="$(call views_libs,$(1),ss)" FAST_LIBS="$(call views_libs,$(1),ff)" \
 	  LAYOUT_ODB=$(VIEWS_DIR)/$(1)/$(1).odb SLOW_SPEF=$(VIEWS_DIR)/$(1)/$(1)_ss.spef FAST_SPEF=$(VIEWS_DIR)/$(1)/$(1)_ff.spef \
-	  MODE_SDC=$(PNR_ROOT)/constraints/$(1)_$(2).sdc MODE_SDC_OUT=$(VIEWS_DIR)/$(1)/$(1)_$(2).sdc \
+	  MODE_SDC=$(PNR_ROOT)/constraints/$(VIEWS_DESIGN_$(1))_$(2).sdc MODE_SDC_OUT=$(VIEWS_DIR)/$(1)/$(1)_$(2).sdc \
 	  $(VIEWS_RUN) $(VIEWS_SCRIPTS)/handoff_sdc.tcl > $(VIEWS_WORK)/$(1)/mode_$(2).log 2>&1 \
 	  $(call views_failed,$(VIEWS_WORK)/$(1)/mode_$(2).log)
 
@@ -141,23 +172,23 @@ views_view_check = CHECK_BLOCK=$(3) CHECK_CORNER=$(VIEWS_NAME_$(4)) CHECK_KIT_LE
   CHECK_KIT_LIBS="$(6)" CHECK_LIB=$(2) $(7) $(VIEWS_RUN) $(VIEWS_SCRIPTS)/handoff_check_views.tcl
 
 # $(1) level, $(2) corner
-views_own_view_check = $(call views_view_check,$(VIEWS_DIR)/$(1)/$(1).lef,$(VIEWS_DIR)/$(1)/$(1)_$(2).lib,$(1),$(2),$(VIEWS_TECH_LEF),,\
-  CHECK_WRAPPER=$(VIEWS_WORK)/$(1)/$(1)_wrapper.v CHECK_CLOCKS="$(VIEWS_CLOCKS_$(1))" \
+views_own_view_check = $(call views_view_check,$(VIEWS_DIR)/$(1)/$(1).lef,$(VIEWS_DIR)/$(1)/$(1)_$(2).lib,$(VIEWS_DESIGN_$(1)),$(2),$(VIEWS_TECH_LEF),,\
+  CHECK_WRAPPER=$(VIEWS_WORK)/$(1)/$(1)_wrapper.v CHECK_CLOCKS="$(VIEWS_CLOCKS_$(VIEWS_DESIGN_$(1)))" \
   CHECK_CONSTANTS=$(VIEWS_WORK)/$(1)/constants_$(2).txt)
 
-# $(1) slice abstract, $(2) slice model, $(3) corner
+# $(1) slice abstract, $(2) slice model, $(3) corner, $(4) level of the top
 views_slice_view_check = $(call views_view_check,$(1),$(2),ipe_slice,$(3),\
   $(VIEWS_TECH_LEF) $(CELL_LEFS) $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef,$(VIEWS_CELLS_$(3)) $(TOP_RAMS),\
-  CHECK_NETLIST=$(VIEWS_DIR)/ipe_top/ipe_top_final.v CHECK_DESIGN=ipe_top CHECK_CLOCKS="$(VIEWS_CLOCKS_ipe_top)")
+  CHECK_NETLIST=$(VIEWS_DIR)/$(4)/$(4)_final.v CHECK_DESIGN=$(VIEWS_DESIGN_$(4)) CHECK_CLOCKS="$(VIEWS_CLOCKS_ipe_top)")
 
 # $(1) level, $(2) constraints, $(3) mode, $(4) file written again
 views_sdc_check = SLOW_LIBS="$(call views_libs,$(1),ss)" FAST_LIBS="$(call views_libs,$(1),ff)" \
-  LAYOUT_ODB=$(VIEWS_DIR)/$(1)/$(1).odb CHECK_SDC=$(2) CHECK_CLOCKS="$(VIEWS_MODE_CLOCKS_$(1)_$(3))" CHECK_AGAIN=$(4) \
+  LAYOUT_ODB=$(VIEWS_DIR)/$(1)/$(1).odb CHECK_SDC=$(2) CHECK_CLOCKS="$(VIEWS_MODE_CLOCKS_$(VIEWS_DESIGN_$(1))_$(3))" CHECK_AGAIN=$(4) \
   $(VIEWS_RUN) $(VIEWS_SCRIPTS)/handoff_sdc_check.tcl
 
 # $(1) level, $(2) shift testbench, $(3) chains written
 views_scan_check = CORNER_LIBS="$(call views_libs,$(1),ss)" LAYOUT_ODB=$(VIEWS_DIR)/$(1)/$(1).odb \
-  SCAN_SDC=$(PNR_ROOT)/constraints/$(1)_shift.sdc SCAN_BLOCKS="$(VIEWS_SCAN_BLOCKS_$(1))" SCAN_OUT=$(3) \
+  SCAN_SDC=$(PNR_ROOT)/constraints/$(VIEWS_DESIGN_$(1))_shift.sdc SCAN_BLOCKS="$(VIEWS_SCAN_BLOCKS_$(VIEWS_DESIGN_$(1)))" SCAN_OUT=$(3) \
   SCAN_TESTBENCH=$(2) $(VIEWS_RUN) $(VIEWS_SCRIPTS)/handoff_scan.tcl
 
 # $(1) libraries handed off, $(2) folder to derive them anew
@@ -168,34 +199,48 @@ views_library_check = python3 scripts/restrict_lib.py --out $(2) && diff -rq $(1
 define views_checks
 	@echo "views: $(1) checks"
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_check,$(1),view-$(corner),$(call views_own_view_check,$(1),$(corner))))
-	$(if $(filter ipe_top,$(1)),$(foreach corner,$(VIEWS_CORNERS),$(call views_check,$(1),slice-views-$(corner),\
-	  $(call views_slice_view_check,$(VIEWS_DIR)/ipe_slice/ipe_slice.lef,$(VIEWS_DIR)/ipe_slice/ipe_slice_$(corner).lib,$(corner)))))
+	$(if $(filter ipe_top,$(VIEWS_DESIGN_$(1))),$(foreach corner,$(VIEWS_CORNERS),$(call views_check,$(1),slice-views-$(corner),\
+	  $(call views_slice_view_check,$(VIEWS_DIR)/ipe_slice/ipe_slice.lef,$(VIEWS_DIR)/ipe_slice/ipe_slice_$(corner).lib,$(corner),$(1)))))
 	$(foreach mode,$(VIEWS_MODES),$(call views_check,$(1),sdc-$(mode),\
 	  $(call views_sdc_check,$(1),$(VIEWS_DIR)/$(1)/$(1)_$(mode).sdc,$(mode),$(VIEWS_WORK)/$(1)/$(1)_$(mode)_again.sdc)))
 	$(call views_check,$(1),scan-shift,$(MAKE) -s --no-print-directory $(VIEWS_SCAN_$(1)) CHECKS_DIR=$(VIEWS_WORK)/$(1))
 	$(call views_check,$(1),scan-trace,$(call views_scan_check,$(1),$(VIEWS_SCAN_BENCH_$(1)),$(VIEWS_DIR)/$(1)/$(1)_scan.txt))
-	$(call views_check,$(1),supplies,$(VIEWS_MANIFEST) supplies $(VIEWS_DIR)/$(1)/$(1)_lvs.v --top $(1))
-	$(call views_check,$(1),gds,$(VIEWS_MANIFEST) gds $(VIEWS_DIR)/$(1)/$(1).gds --top $(1) $(VIEWS_GDS_BLOCKS_$(1)))
+	$(call views_check,$(1),supplies,$(VIEWS_MANIFEST) supplies $(VIEWS_DIR)/$(1)/$(1)_lvs.v --top $(VIEWS_DESIGN_$(1)))
+	$(call views_check,$(1),gds,$(VIEWS_MANIFEST) gds $(VIEWS_DIR)/$(1)/$(1).gds --top $(VIEWS_DESIGN_$(1)) \
+	  $(VIEWS_GDS_BLOCKS_$(VIEWS_DESIGN_$(1))))
 	$(foreach netlist,synth final lvs,$(call views_check,$(1),cells-$(netlist),\
 	  python3 scripts/check_cells.py --removed $(VIEWS_DIR)/$(1)/lib/removed_cells.txt $(VIEWS_DIR)/$(1)/$(1)_$(netlist).v))
 	$(call views_check,$(1),libraries,$(call views_library_check,$(VIEWS_DIR)/$(1)/lib,$(VIEWS_WORK)/$(1)/lib))
-	$(call views_check,$(1),equivalence,tools/equiv.sh $(1) $(VIEWS_DIR)/$(1)/$(1)_final.v)
+	$(call views_check,$(1),equivalence,EQUIV_RTL=$(VIEWS_RTL_$(1)) EQUIV_SYNTH=$(VIEWS_SYNTH_$(1)) \
+	  EQUIV_WORK=$(VIEWS_WORK)/$(1)/equiv tools/equiv.sh $(VIEWS_DESIGN_$(1)) $(VIEWS_DIR)/$(1)/$(1)_final.v)
 endef
 
 # Stages of a layout in the order that the flow writes them, and for the top the
 # slice's models after the slice's layout
-views_stage_order = $(foreach pair,1_2_yosys.v:6_final.odb 6_final.odb:6_final.def 6_final.def:6_final.gds,\
-  --order $(foreach stage,$(subst :, ,$(pair)),$(VIEWS_LAYOUT_$(1))/$(stage)))
-VIEWS_ORDER_ipe_slice = $(call views_stage_order,ipe_slice)
-VIEWS_ORDER_ipe_top = $(call views_stage_order,ipe_top) $(VIEWS_ORDER_ipe_slice) \
+# $(1) level, $(2) pairs of stages
+views_stage_order = $(foreach pair,$(2),--order $(foreach stage,$(subst :, ,$(pair)),$(VIEWS_LAYOUT_$(1))/$(stage)))
+VIEWS_FINAL_STAGES = 6_final.odb:6_final.def 6_final.def:6_final.gds
+VIEWS_ORDER_ipe_slice = $(call views_stage_order,ipe_slice,1_2_yosys.v:6_final.odb $(VIEWS_FINAL_STAGES))
+VIEWS_ORDER_SLICE = $(VIEWS_ORDER_ipe_slice) \
   $(foreach corner,$(VIEWS_CORNERS),--order $(SLICE_RESULTS)/6_final.odb $(VIEWS_SLICE_MODEL_$(corner)))
+VIEWS_ORDER_ipe_top = $(call views_stage_order,ipe_top,1_2_yosys.v:6_final.odb $(VIEWS_FINAL_STAGES)) $(VIEWS_ORDER_SLICE)
+
+# The ECO's layout starts from the release 1.0 database and takes on
+# eco_netlist.v, the synthesized netlist given the scan connections of that
+# database's netlist
+VIEWS_ORDER_ipe_top_eco1 = --order $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v \
+  --order $(TOP_RESULTS)/6_final.v $(ECO_DIR)/eco_netlist.v --order $(ECO_SYNTH)/synth.v $(ECO_DIR)/eco_netlist.v \
+  --order $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.odb --order $(ECO_DIR)/eco_netlist.v $(ECO_RESULTS)/6_1_fill.odb \
+  $(call views_stage_order,ipe_top_eco1,6_1_fill.odb:6_final.odb $(VIEWS_FINAL_STAGES)) $(VIEWS_ORDER_SLICE)
+VIEWS_START_SCAN_ipe_top_eco1 = --scan-from $(TOP_RESULTS)/6_final.v
 
 # $(1) level, $(2) target
 define views_manifest
 	@$(VIEWS_MANIFEST) write --level $(1) --target $(2) --views $(VIEWS_DIR)/$(1) --work $(VIEWS_WORK)/$(1) \
 	  --layout $(VIEWS_LAYOUT_$(1)) --stamp $(VIEWS_WORK)/$(1)/inputs.json \
-	  --layout-netlist $(VIEWS_LAYOUT_$(1))/1_2_yosys.v $(VIEWS_DIR)/$(1)/$(1)_synth.v $(VIEWS_ORDER_$(1)) \
-	  --same $(VIEWS_PNR_$(1))/final_netlist.v $(VIEWS_DIR)/$(1)/$(1)_final.v --synth-record $(SYNTH_DIR)/$(1)/run.txt \
+	  --layout-netlist $(VIEWS_START_$(1)) $(VIEWS_DIR)/$(1)/$(1)_synth.v $(VIEWS_START_SCAN_$(1)) $(VIEWS_ORDER_$(1)) \
+	  --same $(VIEWS_PNR_$(1))/final_netlist.v $(VIEWS_DIR)/$(1)/$(1)_final.v --proof-target $(VIEWS_PROOF_$(1)) \
+	  --synth-record $(VIEWS_SYNTH_$(1))/run.txt \
 	  --model-note "$(VIEWS_MODEL_NOTE)" --checks $(VIEWS_CHECKS_$(1)) --out $(VIEWS_DIR)/$(1)/manifest.txt
 endef
 
@@ -207,7 +252,7 @@ define views_level
 	$(call views_start,$(1),$(VIEWS_INPUTS_$(1)))
 	$(call views_copy,$(1))
 	$(call views_netlists,$(1))
-	$(call views_corner,$(1),ss,1,VIEW_LEF=$(VIEWS_DIR)/$(1)/$(1).lef $(VIEWS_KEEPOUT_$(1)))
+	$(call views_corner,$(1),ss,1,VIEW_LEF=$(VIEWS_DIR)/$(1)/$(1).lef $(VIEWS_KEEPOUT_$(VIEWS_DESIGN_$(1))))
 	$(call views_corner,$(1),ff,1)
 	$(call views_corner,$(1),tt,0)
 	$(foreach mode,$(VIEWS_MODES),$(call views_mode,$(1),$(mode)))
@@ -215,14 +260,15 @@ define views_level
 	$(call views_manifest,$(1),$(2))
 endef
 
-.PHONY: views views-slice-handoff views-top-handoff test-views
+.PHONY: views views-slice-handoff views-top-handoff views-eco-handoff test-views
 
-# Write both levels, the top after the slice, whose views it reads. The top runs
-# even when the slice has failed, so that both manifests are written.
+# Write every level, the tops after the slice, whose views they read. Each runs
+# even when one before it has failed, so that every manifest is written.
 views:
 	@status=0; \
 	  $(MAKE) --no-print-directory views-slice-handoff || status=1; \
 	  $(MAKE) --no-print-directory views-top-handoff || status=1; \
+	  $(MAKE) --no-print-directory views-eco-handoff || status=1; \
 	  exit $$status
 
 views-slice-handoff:
@@ -230,6 +276,9 @@ views-slice-handoff:
 
 views-top-handoff:
 	$(call views_level,ipe_top,$@)
+
+views-eco-handoff:
+	$(call views_level,ipe_top_eco1,$@)
 
 VIEWS_TEST = $(VIEWS_WORK)/test
 VIEWS_TEST_SLICE = $(VIEWS_DIR)/ipe_slice
@@ -250,11 +299,11 @@ views_test_manifest = $(VIEWS_MANIFEST) write --level ipe_slice --target test-vi
 # shift testbench expecting another chain length, a cell without supplies, a
 # top GDS held to half a slice, a library changed after its derivation, a
 # missing layout, and a manifest without results, with changed inputs, with a
-# GDS older than its DEF or with a synthesized netlist that the layout did not
-# start from
+# GDS older than its DEF, with a synthesized netlist that the layout did not
+# start from or, for the ECO, with the release 1.0 synthesized netlist
 test-views: CHECKS_DIR = $(VIEWS_TEST)
 test-views: test-check-cells
-	@test -s $(VIEWS_TEST_SLICE)/manifest.txt -a -s $(VIEWS_DIR)/ipe_top/manifest.txt \
+	@test -s $(VIEWS_TEST_SLICE)/manifest.txt -a -s $(VIEWS_DIR)/ipe_top/manifest.txt -a -s $(VIEWS_DIR)/ipe_top_eco1/manifest.txt \
 	  || { echo "test-views: FAIL, make views writes the views that these tests spoil"; exit 1; }
 	@rm -rf $(VIEWS_TEST)
 	@mkdir -p $(VIEWS_TEST)/empty
@@ -294,6 +343,11 @@ test-views: test-check-cells
 	$(call expect_failure,test-views-layout-netlist,$(call views_test_manifest,--work $(VIEWS_WORK)/ipe_slice \
 	  --stamp $(VIEWS_WORK)/ipe_slice/inputs.json --layout-netlist $(VIEWS_TEST_SLICE)/ipe_slice_final.v \
 	  $(SYNTH_DIR)/ipe_slice/synth.v),of the layout differs from)
+	$(call expect_failure,test-views-eco-netlist,$(VIEWS_MANIFEST) write --level ipe_top_eco1 --target test-views \
+	  --views $(VIEWS_DIR)/ipe_top_eco1 --work $(VIEWS_WORK)/ipe_top_eco1 --layout $(ECO_RESULTS) \
+	  --stamp $(VIEWS_WORK)/ipe_top_eco1/inputs.json --layout-netlist $(VIEWS_START_ipe_top_eco1) \
+	  $(VIEWS_DIR)/ipe_top/ipe_top_synth.v $(VIEWS_START_SCAN_ipe_top_eco1) \
+	  --out $(VIEWS_TEST)/eco_manifest.txt,eco_netlist.v of the layout differs from)
 	python3 -c "import json, sys; stamps = json.load(open(sys.argv[1])); stamps[sys.argv[2]]['modified_ns'] = 0; \
 	  json.dump(stamps, open(sys.argv[3], 'w'))" $(VIEWS_WORK)/ipe_slice/inputs.json $(SLICE_RESULTS)/6_final.gds \
 	  $(VIEWS_TEST)/old_gds.json
