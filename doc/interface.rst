@@ -265,7 +265,8 @@ core or any slice is in reset.
    * - 0x000
      - ``ID``
      - read
-     - 0x1FE0_0001
+     - 0x1FE0_0001 in revision 1 (release 1.0), 0x1FE0_0002 in revision 2
+       (release 1.1)
    * - 0x004
      - ``CONFIG``
      - read
@@ -281,10 +282,30 @@ Run r uses fence indices base, base + 1, ... base + count - 1, each taken
 modulo 1,024. A count of 0 disables the run: its Bloom result is ignored and
 its ``mask`` bit is 0. Core reset sets every base and count to 0.
 
-A write applies its byte strobes: ``s_axi_wstrb[0]`` writes base bits 7:0,
-``[1]`` base bits 9:8, ``[2]`` count bits 7:0 and ``[3]`` count bit 8. A
-resulting count above 256 is stored as 256. Bits outside the fields are
-ignored.
+A write applies its byte strobes to the register's present value:
+``s_axi_wstrb[0]`` writes base bits 7:0, ``[1]`` base bits 9:8, ``[2]`` count
+bits 7:0 and ``[3]`` count bit 8. Bits outside the fields are ignored. The
+count that results from the merge (the merged count) may be up to 511, and
+the two revisions treat one above 256 differently:
+
+.. list-table:: ``RUN`` write with a merged count above 256
+   :header-rows: 1
+
+   * - Revision (``ID``)
+     - Response
+     - Effect
+   * - 1 (0x1FE0_0001)
+     - OKAY
+     - The count is stored as 256, with the merged base.
+   * - 2 (0x1FE0_0002)
+     - SLVERR
+     - None. Base and count keep their values, in the top and in the slice,
+       and no lookup sees the write.
+
+A merged count of 256 or less is written and answered OKAY in both
+revisions. For example, a write of strobe 0b1000 with ``s_axi_wdata[24]`` set
+takes a stored count of 0 to 256 and is accepted, but takes a stored count of
+1 to 257, which revision 2 refuses. Read ``ID`` to learn which rule applies.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -295,6 +316,8 @@ ignored.
      - OKAY (0b00) with the register's value
    * - write of ``RUN``
      - OKAY, after the bounds have reached the slice
+   * - write of ``RUN`` with a merged count above 256, revision 2
+     - SLVERR, no effect
    * - write of ``ID`` or ``CONFIG``
      - SLVERR (0b10), no effect
    * - any other address, or bits 1:0 not zero

@@ -133,8 +133,8 @@ reason = "the six cells are gates of the release 1.0 write path that the patched
 
 # Targets of the change, set from its size before the first sign-off run: about
 # 250 logic cells (the refusal gate on the enables of the 608 copy registers and
-# the four slice-side valid registers, with its buffering) and the fill cells
-# that they displace
+# the four slice-side valid registers, with its buffering), with room for the
+# fill cells that they displace, which the figures turned out to leave out
 [[goal]]
 figure = "cells_added"
 max = 800
