@@ -23,8 +23,8 @@ The block is 380.106 x 494.10 um (top 59), with its origin at the south-west
 corner, so its height is 1.30 times its width. The four slices stand in a
 2 x 2 group between a north band of about 70 um, a south band of 29.43 um and
 a west band of 64.26 um, which hold the top's own cells. Each slice is
-152.118 x 191.268 um (slice 10). It grew from 151.20 um of width when the
-fence crossbar began to serve every engine that waits on the same bank row
+152.064 x 191.268 um (slice 11, as its DEF and LEF give it). It grew from
+151.20 um of width when the fence crossbar began to serve every engine that waits on the same bank row
 with one read (the plan, section Throughput, and the design review, row S9).
 The derivation of the outline is in the plan, section Floorplan.
 

@@ -461,7 +461,7 @@ the group hold the top's own cells:
        channel between the slice rows, through stages of the south slices just
        above the south band, buffers between the bands
 
-The height is set by the slices and the bands: 29.43 + 2 x 191.27 + 12 + 70 =
+The height is set by the slices and the bands: 29.43 + 2 x 191.268 + 12 + 70 =
 493.97 um, which is 494.10 on the row grid. The south band is as tall as the
 signals of both south slices need where they run east along it at its west end:
 2 x 362 pins over about 38 horizontal tracks per um on M2, M4 and M6, used to
@@ -515,7 +515,7 @@ crossbar's share of the cells (about three quarters), which gives 48.3 um, and
 the north strip over the columns takes the rest of the outline. Banks in one
 column stand a whole number of M4 pitches apart (0.48 um for Bloom banks,
 1.44 um for fence banks), because read-data pins right at a bank's lower edge
-otherwise break M4 spacing to the bank below. The slice is 152.12 x 191.27 um
+otherwise break M4 spacing to the bank below. The slice is 152.064 x 191.268 um
 (151.20 before the crossbar's shared reads, review row S9 of the design review),
 and every pin is on its north edge within 100 um of its west corner.
 

@@ -93,7 +93,7 @@ something.
      - +11.2
      - not read
      - 0
-     - 152.12 x 191.27
+     - 152.064 x 191.268
    * - slice 10
      - 40,357
      - GDS and views
@@ -102,7 +102,7 @@ something.
      - +10.2
      - 21
      - 0
-     - 152.12 x 191.27
+     - 152.064 x 191.268
    * - slice 11
      - 40,636
      - GDS and views, closing run
@@ -111,7 +111,7 @@ something.
      - +9.0
      - 104
      - 0
-     - 152.12 x 191.27
+     - 152.064 x 191.268
    * - top 1
      - 29,313
      - global placement, stopped

@@ -53,7 +53,7 @@ Results
      - 102.97 mW
      - 464.35 mW, with 102.97 mW on each slice
    * - Die
-     - 152.12 x 191.27 um, 29,085 um2
+     - 152.064 x 191.268 um, 29,085 um2
      - 380.11 x 494.10 um, 187,810 um2
    * - Synthesized cells
      - 40,636

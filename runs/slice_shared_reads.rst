@@ -47,13 +47,13 @@ layout of the change.
      - 24 edges
      - equal
    * - slice 9
-     - 152.12 x 191.27
+     - 152.064 x 191.268
      - not read
      - not read
      - not read
      - not equal (previous netlist)
    * - slice 10
-     - 152.12 x 191.27
+     - 152.064 x 191.268
      - +24.8
      - +10.2 (FF)
      - 21 edges
