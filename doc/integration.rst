@@ -568,7 +568,9 @@ Start-up
 
 Hold ``scan_mode`` and ``scan_en`` at 0, run both clocks, and hold both resets
 low for their minimum times. Once the block's ready signals rise you can read
-``ID`` (0x1FE0_0001) and ``CONFIG`` to confirm the block. Core reset sets
+``ID`` and ``CONFIG`` to confirm the block. ``ID`` reads 0x1FE0_0001 on
+release 1.0 (revision 1) and 0x1FE0_0002 on release 1.1 (revision 2), which
+refuses an oversized run count (see Setting the run bounds). Core reset sets
 each run's base and count to 0, so all runs are disabled until you write them.
 
 .. list-table:: Register map
@@ -581,7 +583,7 @@ each run's base and count to 0, so all runs are disabled until you write them.
    * - 0x000
      - ``ID``
      - read
-     - 0x1FE0_0001
+     - 0x1FE0_0001 (revision 1), 0x1FE0_0002 (revision 2)
    * - 0x004
      - ``CONFIG``
      - read
@@ -629,9 +631,13 @@ Write ``RUN[s][r]`` with the run's base and count, and wait for the write
 response. The response is OKAY once the bounds have reached the slice, and
 lookups accepted after it use the new bounds. Present ``AWVALID`` and
 ``WVALID`` together, because the slave raises ``AWREADY`` and ``WREADY``
-together once both are valid, and it serves one transaction at a time. A
-count above 256 is stored as 256. The byte strobes, the responses and the
-error cases are in the interface document, section AXI4-Lite slave.
+together once both are valid, and it serves one transaction at a time. The
+byte strobes are merged into the register's present value. A merged count
+above 256 is stored as 256 by revision 1, and refused by revision 2: the
+write is answered SLVERR and changes nothing, so the run keeps its old bounds
+and you must treat the response as a fault in your run sizing. A merged count
+of 256 or less is written in both revisions. The byte strobes, the responses
+and the error cases are in the interface document, section AXI4-Lite slave.
 
 .. admonition:: To be checked against the interface document
 

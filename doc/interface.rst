@@ -361,8 +361,14 @@ Concurrent requests
      - A lookup accepted then may return no result. A fill accepted then may
        or may not be written.
    * - An AXI write accepted before a core reset
-     - It waits and takes effect after the core reset ends, then its response
-       is given.
+     - If its response has not been given when the core reset takes effect,
+       it waits, is merged again with the reset values (base and count 0)
+       once the core reset ends, and is answered as that merge decides. If
+       its response comes first, the core reset then clears its effect. In
+       revision 2, a write whose merged count was above 256 can therefore be
+       answered SLVERR just before a core reset, or be merged again after it
+       and answered OKAY (a strobe 0b1000 write of count bit 8 then stores a
+       count of 256).
    * - ``axi_rst_n`` with an AXI write accepted and not yet answered
      - The write may or may not take effect. No response is given.
    * - A transfer in the first cycle after a reset ends
@@ -481,7 +487,9 @@ to the top and listed for integration and for the slice's own constraints.
      - Run r
    * - ``cfg_data[18:0]``
      - in
-     - bits 9:0 base, bits 18:10 count (at most 256)
+     - bits 9:0 base, bits 18:10 count, at most 256 while ``cfg_valid`` is
+       1 (in revision 2 a refused count of up to 511 can stand here while
+       ``cfg_valid`` is 0)
    * - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, in, out
      - Scan enable and the slice's twelve chains
