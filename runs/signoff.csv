@@ -30,3 +30,19 @@ ipe_top,setup_slack_ns,0.018766
 ipe_top,synth_cells,30143
 ipe_top,timed_endpoints,34510
 ipe_top,wire_length_um,848272
+ipe_top_eco1,bench_latency_cycles,55
+ipe_top_eco1,bench_lookups_per_kcycle,1000
+ipe_top_eco1,bench_search_step_cycles,4
+ipe_top_eco1,cell_area_um2,6326.8
+ipe_top_eco1,core_area_um2,187810
+ipe_top_eco1,die_area_um2,187810
+ipe_top_eco1,excepted_endpoints,124
+ipe_top_eco1,exceptions,10
+ipe_top_eco1,hold_slack_ns,0.003771
+ipe_top_eco1,max_delays_ns,0.714
+ipe_top_eco1,period_ns,0.714
+ipe_top_eco1,power_mw,464.354
+ipe_top_eco1,setup_slack_ns,0.018759
+ipe_top_eco1,synth_cells,29814
+ipe_top_eco1,timed_endpoints,34510
+ipe_top_eco1,wire_length_um,851091
