@@ -848,6 +848,47 @@ because the kit has no LVS deck. Since the drops of the two levels add, the
 block's worst static drop is at most 0.24% + 1.85% = 2.09% of the supply,
 inside the 3% budget.
 
+Release 1.1
+-----------
+
+Release 1.1 is the first functional change to the handed-off block, made as
+an ECO on the routed release 1.0 top. Firmware sees two differences, both in
+the AXI4-Lite slave: a ``RUN`` write whose merged count is above 256 is
+answered SLVERR and changes nothing, where release 1.0 stored 256 and
+answered OKAY, and ``ID`` reads 0x1FE0_0002. Your firmware can read ``ID`` at
+start-up and keep one rule for each revision. Nothing else changes at the
+ports, in the registers, in the timing budgets or in the slices.
+
+The slice is the release 1.0 slice, with the same GDS, LEF and Liberty, at the
+same four places. The top keeps its outline, pins and pin order, placement,
+clock tree, power grid and the wires of M8 and M9. The ECO adds 244 cells
+near the run-bound logic and along the enables of its copy registers,
+removes 6, moves and resizes none and reroutes 419 nets
+(``runs/top_eco1.rst``).
+
+``make views`` writes the release 1.1 top's views into
+``build/views/ipe_top_eco1`` beside release 1.0's, with the same files and
+checks, named ``ipe_top_eco1`` in place of ``ipe_top``. The cell inside is
+still ``ipe_top``. Take these views of the top for release 1.1:
+
+.. list-table:: Views of the top in release 1.1
+   :header-rows: 1
+
+   * - View
+     - Against release 1.0
+   * - Routed database, DEF, GDS
+     - new; the changed cells and wires only
+   * - Netlists (synthesized, final, with supplies) and SPEF
+     - new
+   * - Timing models at SS, TT and FF
+     - new, written from the ECO's layout
+   * - Abstract (LEF)
+     - the same as release 1.0's
+   * - Constraints by mode and scan description
+     - the same constraints and chains, written again from the ECO's layout
+   * - Slice views, restricted libraries
+     - unchanged
+
 Not delivered
 -------------
 

@@ -20,3 +20,13 @@ $(ECO_SRC)/patched.txt: $(ECO_PATCHES) $(ECO_BASE) eco/eco.mk
 	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 	done
 	cd $(ECO_SRC) && sha256sum rtl/*.sv tb/*.sv > patched.txt
+
+.PHONY: image-eco
+
+# Draw the cells that the ECO added over the routed top, for the run record
+ECO_PICTURE_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef build/pnr/ipe_slice/results/asap7/ipe_slice/base/ipe_slice.lef
+
+image-eco:
+	$(PYTHON_EXE) scripts/eco_picture.py --def build/pnr/ipe_top/results/asap7/ipe_top/eco1/6_final.def \
+	  --start build/pnr/ipe_top/results/asap7/ipe_top/base/6_final.def --lef $(ECO_PICTURE_LEFS) --out doc/eco1_cells.png

@@ -580,6 +580,15 @@ something.
      - 2
      - 0
      - 380.11 x 494.10
+   * - top 60 ECO 1
+     - 29,814
+     - GDS, functional ECO on top 60
+     - +18.8
+     - 0
+     - +3.8
+     - 12
+     - 0
+     - 380.11 x 494.10
 
 Slice utilization at the floorplan is 62.0% to 62.1% in every slice run. The
 top's utilization, with the slices counted as macros, is 80% up to run 8 and
@@ -604,6 +613,10 @@ moves the slice's M5 straps off the macros' pin edges (``slice_macro_pins.rst``)
 51 is built around it from the floorplan on with the flow of run 47. Top 52 takes the
 RTL change of the spine stages and the ECO with its timer annotated (``top_eco.rst``),
 and is the committed layout. Where a later run reused a work folder, its global route log was not kept.
+Top 60 ECO 1 is the first functional ECO (release 1.1) on the routed top 60,
+not a new layout. Its netlist count is that of the patched RTL's synthesis,
+and its overflow that of the incremental global route of the changed nets
+(``top_eco1.rst``).
 
 Records
 -------
@@ -645,3 +658,7 @@ Records
   attempts on it.
 * ``closing_run.rst``: the closing run of both levels from a clean clone, signed off
   at both levels, with excerpts of both sign-off reports.
+* ``release_1_0.rst``: the release runs of release 1.0.
+* ``top_eco1.rst``: the first functional ECO, which refuses a ``RUN`` count above
+  256: the patch, the netlist edit, the frozen figures and the slack before and
+  after.

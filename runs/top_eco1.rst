@@ -70,6 +70,17 @@ none over the real one (1.0 had 2), and detailed routing cleared its 86
 markers in six passes. The fillers were placed again by site, so the ones
 that no new cell displaced came back under their start names.
 
+The picture, drawn from both DEFs by ``make image-eco``, shows the added cells
+in red, each enlarged to show at this scale, over the kept cells in grey and
+the slices and reorder banks in blue. Most stand in the west band between the
+slice rows, beside the run-bound logic and its copy registers. The rest sit
+beside the slices' run-bound pins, where the slice-side valid registers are,
+and in the south band by the AXI4-Lite slave.
+
+.. image:: ../doc/eco1_cells.png
+   :alt: cells added by the ECO, in red, over the routed top
+   :width: 450
+
 Frozen figures
 --------------
 
