@@ -11,15 +11,22 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
    // worst result latency of the fence banks' round robin in the hot-bank workload phases
    localparam int LATENCY_160_FENCES = 71;
    localparam int LATENCY_238_FENCES = 86;
-@@ -598,6 +601,7 @@
+@@ -597,7 +600,9 @@
+   int aw_core_rise_edge;
    int aw_axi_rise_edge;
    int ar_axi_rise_edge;
++  int ar_core_rise_edge;
    int b_handshakes;
 +  logic [1:0] b_response_last;
    int r_handshakes;
    bit b_seen_valid;
  
-@@ -715,6 +719,7 @@
+@@ -711,10 +716,12 @@
+       axi_busy = 1'b1;
+       ar_axi_cycle = axi_cycle;
+       ar_axi_rise_edge = axi_rise_edge;
++      ar_core_rise_edge = rst_n ? core_rise_axi_edge : 0;
+     end
      if (s_axi_bvalid_seen === 1'b1 && s_axi_bready_seen) begin
        b_handshakes++;
        b_cycle_last = cycle;
@@ -27,7 +34,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
        axi_busy = 1'b0;
      end
      if (s_axi_rvalid_seen === 1'b1 && s_axi_rready_seen) begin
-@@ -726,10 +731,14 @@
+@@ -726,10 +733,14 @@
    // AXI4-Lite master
    bit axi_abort;
  
@@ -44,7 +51,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
      s_axi_awvalid <= #(period_ns / 8.0) 1'b1;
      s_axi_awaddr <= #(period_ns / 8.0) address;
      s_axi_wvalid <= #(period_ns / 8.0) 1'b1;
-@@ -768,9 +777,9 @@
+@@ -768,9 +779,9 @@
    endtask
  
    task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -56,7 +63,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
      if (done)
        axi_write_response(response, done);
    endtask
-@@ -846,29 +855,47 @@
+@@ -846,29 +857,47 @@
        count[7:0] = data[23:16];
      if (strobe[3])
        count[8] = data[24];
@@ -119,7 +126,20 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
      bounds_pending = 1'b0;
    endtask
  
-@@ -1987,12 +2014,13 @@
+@@ -1769,6 +1798,12 @@
+     program_small_runs();
+     send_pool_lookups(200, 4'b1111);
+     wait_results();
++
++    // core reset at each offset around a refused RUN write, one run of every slice
++    $display("run %s: core reset around a refused RUN write, loading fences and Bloom blocks", test_name);
++    load_reset_runs();
++    for (int s = 0; s < 4 + loop_zero; s++)
++      check_reset_around_refusal(s);
+   endtask
+ 
+   // Refill, fills against lookups and RUN writes against searches
+@@ -1987,12 +2022,13 @@
      bit received;
      int unsigned read_cycle;
  
@@ -136,7 +156,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
      axi_expect_read(12'h004, {8'h00, 8'd8, 8'd4, 8'(ENGINES)}, 2'b00);
  
      // every RUN register from reset, then written and read back
-@@ -2007,19 +2035,29 @@
+@@ -2007,19 +2043,29 @@
        for (int r = 0; r < 8 + loop_zero; r++)
          axi_expect_read(run_address(s, r), run_value(s, r), 2'b00);
  
@@ -175,7 +195,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
  
      // byte strobes
      $display("run %s: byte strobes", test_name);
-@@ -2099,10 +2137,151 @@
+@@ -2099,10 +2145,342 @@
        program_run(0, r, 0, r == 0 ? 8 : 0);
      isolated_lookup(fences_key(0));
  
@@ -324,10 +344,201 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
 +             test_name, slice, run, phase, gap);
 +  endtask
 +
++  // Core reset around a refused RUN write
++  // The run holds base 250 and count 40, and the write sets count bit 8 alone. Merged with
++  // these bounds it asks for count 296 and is refused. Merged again with the reset values it
++  // stores base 0 and count 256. The test key lies between fences 300 and 301 of the slice,
++  // so a miss means count 0, page 255 means base 0 and count 256, page 39 the old bounds and
++  // page 50 the refused ones.
++  localparam int RESET_OLD_BASE = 250;
++  localparam int RESET_OLD_COUNT = 40;
++  localparam int RESET_KEY_GAP = 300;
++  localparam int CORE_RESET_LENGTH = 16;
++
++  function automatic int reset_run(input int slice);
++    return 2 * slice + 1;
++  endfunction
++
++  // fences 0 to 301 of every slice in ascending order, the test key positive in its run, every run off
++  task automatic load_reset_runs();
++    int run;
++    core_reset(CORE_RESET_LENGTH);
++    for (int s = 0; s < 4 + loop_zero; s++) begin
++      run = reset_run(s);
++      plan_fences(s, 0, RESET_KEY_GAP + 2);
++      send_fences(s, 0, RESET_KEY_GAP + 2);
++      limit_key[s][run] = gap_key(s, 0, RESET_KEY_GAP);
++      plan_key(limit_key[s][run], 8'd1 << run, 8'd1 << run);
++    end
++    send_bloom();
++    wait_fills();
++  endtask
++
++  // Sweep rst_n, low for its minimum length, from a few cycles before the AW handshake of a
++  // refused write to past its response. The write is answered SLVERR before the reset ends and
++  // then reads 0/0, or it is merged again after the reset and answered OKAY with count 256.
++  task automatic check_reset_around_refusal(input int slice);
++    int run;
++    logic [31:0] data;
++    logic [31:0] read_data;
++    logic [1:0] read_response;
++    int unsigned offer;
++    int unsigned fall;
++    int unsigned rise;
++    int aw_latency;
++    int response_latency;
++    int handshakes;
++    int responses;
++    int write_waited;
++    int refused_first;
++    int refused_last;
++    int written_first;
++    int written_last;
++    int accept_latest;
++    bit answered;
++    bit pending;
++    bit refused;
++    string where;
++
++    run = reset_run(slice);
++
++    // delays from offer to AW handshake and on to the response, without a reset
++    limit_write(slice, run, run_register(10'(RESET_OLD_BASE), 9'(RESET_OLD_COUNT)), 4'hF, 0, 2'b00);
++    limit_lookup(slice, run, RESET_OLD_COUNT - 1, "old bounds before the core reset sweep");
++    @(negedge clk);
++    offer = axi_edge_from(cycle + 2);
++    timed_run_write(slice, run, random32() | 32'h0100_0000, 4'b1000, 2'b10, offer, 0, answered);
++    if (!answered)
++      return;
++    aw_latency = int'(aw_cycle_last - offer);
++    @(negedge clk);
++    response_latency = int'(b_cycle_last - aw_cycle_last);
++
++    refused_first = 1000;
++    refused_last = -1000;
++    written_first = 1000;
++    written_last = -1000;
++    accept_latest = 0;
++    for (int d = -4; d <= response_latency + 3 + loop_zero; d++) begin
++      where = $sformatf("slice %0d, rst_n first low at offset %0d from the AW handshake, a %s axi_clk edge", slice,
++                        d, d % 2 == 0 ? "rising" : "falling");
++
++      // old bounds, then the write offered so that rst_n is first seen low d cycles after its AW handshake
++      limit_write(slice, run, run_register(10'(RESET_OLD_BASE), 9'(RESET_OLD_COUNT)), 4'hF, 0, 2'b00);
++      data = random32() | 32'h0100_0000;
++      @(negedge clk);
++      offer = axi_edge_from(cycle + 3 + (d + aw_latency < 0 ? -d - aw_latency : 0));
++      fall = int'(offer) + aw_latency + d;
++      handshakes = aw_handshakes;
++      responses = b_handshakes;
++      pending = 1'b0;
++      fork
++        begin
++          write_waited = 0;
++          while (aw_handshakes == handshakes && write_waited <= AXI_TIMEOUT) begin
++            if (cycle == offer) begin
++              s_axi_awvalid = 1'b1;
++              s_axi_awaddr = run_address(slice, run);
++              s_axi_wvalid = 1'b1;
++              s_axi_wdata = data;
++              s_axi_wstrb = 4'b1000;
++            end
++            @(negedge clk);
++            if (++write_waited > AXI_TIMEOUT)
++              fail($sformatf("%s: RUN write not accepted", where));
++          end
++          s_axi_awvalid = 1'b0;
++          s_axi_wvalid = 1'b0;
++          while (b_handshakes == responses && write_waited <= AXI_TIMEOUT) begin
++            @(negedge clk);
++            if (++write_waited > AXI_TIMEOUT)
++              fail($sformatf("%s: RUN write not answered", where));
++          end
++        end
++        begin
++          while (cycle != fall)
++            @(negedge clk);
++          rst_n = 1'b0;
++          repeat (CORE_RESET_LENGTH) @(negedge clk);
++          rst_n = 1'b1;
++          rise = cycle;
++          clear_core_model();
++
++          // a write still unanswered is merged again with the reset values
++          pending = b_handshakes == responses;
++          if (pending) begin
++            ref_model.next_count[slice][run] = 9'd256;
++            bounds_pending = 1'b1;
++          end
++
++          // a lookup and a read offered from the rise of rst_n, so also in the first cycle after the reset
++          send_lookup(limit_key[slice][run]);
++          if (!pending) begin
++            axi_read(run_address(slice, run), read_data, read_response);
++            if (ar_core_rise_edge == 0 || ar_core_rise_edge > 9)
++              fail($sformatf("%s: read offered at the rise of rst_n accepted at axi_clk edge %0d after it", where,
++                             ar_core_rise_edge));
++            if (read_data !== 32'h0 || read_response !== 2'b00)
++              fail($sformatf("%s: read right after the reset gave %h response %b, expected 0", where, read_data,
++                             read_response));
++          end
++        end
++      join
++      result_note = $sformatf(" (%s, rst_n high from cycle %0d)", where, rise);
++      wait_results();
++      result_note = "";
++      if (int'(lookup_cycle_last) - int'(rise) + 1 > 9)
++        fail($sformatf("%s: lookup offered at the rise of rst_n accepted at clk edge %0d after it", where,
++                       int'(lookup_cycle_last) - int'(rise) + 1));
++      if (int'(lookup_cycle_last) - int'(rise) + 1 > accept_latest)
++        accept_latest = int'(lookup_cycle_last) - int'(rise) + 1;
++      if (pending && aw_cycle_last >= rise && (aw_core_rise_edge == 0 || aw_core_rise_edge > 9))
++        fail($sformatf("%s: RUN write held over the reset accepted at axi_clk edge %0d after rst_n rose", where,
++                       aw_core_rise_edge));
++      if (d > 0 && aw_cycle_last != int'(fall) - d)
++        fail($sformatf("bench: %s, AW handshake at cycle %0d, planned %0d", where, aw_cycle_last, int'(fall) - d));
++
++      // outcome of the write
++      refused = b_response_last === 2'b10 && b_cycle_last < rise;
++      if (b_response_last === 2'b00 && b_cycle_last >= rise) begin
++        ref_model.run_base = ref_model.next_base;
++        ref_model.run_count = ref_model.next_count;
++      end else if (!refused) begin
++        fail($sformatf("%s: response %b at cycle %0d, rst_n low from cycle %0d to %0d. Only SLVERR before the reset or OKAY after it is allowed",
++                       where, b_response_last, b_cycle_last, fall, rise));
++      end
++      bounds_pending = 1'b0;
++
++      // the top's copy and the slice agree with the response
++      if (refused) begin
++        expect_run_read(slice, run, 0, 0, {where, ", SLVERR before the reset"});
++        limit_lookup(slice, run, -1, {where, ", SLVERR before the reset"});
++        if (d < refused_first)
++          refused_first = d;
++        if (d > refused_last)
++          refused_last = d;
++      end else begin
++        expect_run_read(slice, run, 0, 256, {where, ", OKAY after the reset"});
++        limit_lookup(slice, run, 255, {where, ", OKAY after the reset"});
++        if (d < written_first)
++          written_first = d;
++        if (d > written_last)
++          written_last = d;
++      end
++    end
++
++    if (refused_last < refused_first || written_last < written_first)
++      fail($sformatf("bench: slice %0d sweep gave only one outcome (SLVERR at %0d to %0d, OKAY at %0d to %0d)",
++                     slice, refused_first, refused_last, written_first, written_last));
++    $display("run %s: slice %0d RUN[%0d][%0d], core reset at offsets -4 to %0d of the AW handshake: SLVERR before it at %0d to %0d and 0/0 read, OKAY after it at %0d to %0d and count 256 read, lookups offered from the rise of rst_n taken by clk edge %0d",
++             test_name, slice, slice, run, response_latency + 3, refused_first, refused_last, written_first,
++             written_last, accept_latest);
++  endtask
++
    function automatic logic [127:0] fences_key(input int slice);
      return fence_plan[slice][3];
    endfunction
-@@ -2451,8 +2630,9 @@
+@@ -2451,8 +2829,9 @@
  
    // RUN write whose AW and W the slave sees at the edge of cycle offer, with the queued fill
    // words started at the edge of cycle fill_start; returns just before the response edge
@@ -339,7 +550,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
      int handshakes;
      int waited;
      answered = 1'b0;
-@@ -2466,7 +2646,7 @@
+@@ -2466,7 +2845,7 @@
          s_axi_awaddr = run_address(slice, run);
          s_axi_wvalid = 1'b1;
          s_axi_wdata = value;
@@ -348,7 +559,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
        end
        @(negedge clk);
        if (++waited > AXI_TIMEOUT) begin
-@@ -2486,8 +2666,9 @@
+@@ -2486,8 +2865,9 @@
          return;
        end
      end
@@ -360,7 +571,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
      answered = 1'b1;
    endtask
  
-@@ -2561,50 +2742,65 @@
+@@ -2561,50 +2941,65 @@
  
    // The last fill words of a run, a RUN write whose AW handshake follows the last word by
    // lag cycles, and a lookup in the first cycle after the write response that needs them all.
@@ -437,7 +648,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
      fill_enable = 1'b1;
      if (!answered)
        return;
-@@ -2617,13 +2813,18 @@
+@@ -2617,13 +3012,18 @@
      fill_order = 1'b1;
      lookup_q.push_back(item);
      @(negedge clk);
@@ -461,7 +672,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
      if (aw_cycle_last != fill_cycle_last + lag)
        fail($sformatf("bench: AW handshake %0d cycles after the last fill word, %0d planned",
                       int'(aw_cycle_last) - int'(fill_cycle_last), lag));
-@@ -2633,6 +2834,13 @@
+@@ -2633,6 +3033,13 @@
      wait_results();
      fill_order = 1'b0;
      result_note = "";
@@ -475,7 +686,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
    endtask
  
    // Flip the bounds of run 0 around a lookup at each offset from the AW handshake, and return
-@@ -2670,7 +2878,7 @@
+@@ -2670,7 +3077,7 @@
      // the slave's delay from offer to AW handshake
      @(negedge clk);
      offer = axi_edge_from(cycle + 2);
@@ -484,7 +695,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
      if (!answered)
        return;
      latency = int'(aw_cycle_last - offer);
-@@ -2754,6 +2962,110 @@
+@@ -2754,6 +3161,110 @@
                            BOUNDS_USED_FROM));
    endtask
  
@@ -595,7 +806,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
    // A RUN write one cycle after a Bloom word that clears the probe key, with the probe
    // behind 21 long searches. The probe waits for an engine after its Bloom read, and a
    // result with the new bounds and the old word breaks the order.
-@@ -2808,7 +3120,7 @@
+@@ -2808,7 +3319,7 @@
  
      @(negedge clk);
      offer = axi_edge_from(cycle + 2);
@@ -604,7 +815,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
      if (!answered)
        return;
      latency = int'(aw_cycle_last - offer);
-@@ -2916,7 +3228,15 @@
+@@ -2916,7 +3427,15 @@
      for (int s = 0; s < 4 + loop_zero; s++)
        for (int lag = 1; lag <= 2 + loop_zero; lag++)
          for (int last = 0; last < 2 + loop_zero; last++)
@@ -621,7 +832,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
  
      // The AW handshake follows the last fill word by a cycle or more, so bounds that reach a
      // lookup later than the fill words keep the order.
-@@ -2930,6 +3250,10 @@
+@@ -2930,6 +3449,10 @@
                              s, bounds_seen, fence_seen, bloom_seen));
      end
  
@@ -632,7 +843,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
      $display("run %s: RUN writes right after a Bloom word, with the engines busy", test_name);
      for (int s = 0; s < 4 + loop_zero; s++)
        check_order_under_load(s);
-@@ -2988,8 +3312,8 @@
+@@ -2988,8 +3511,8 @@
      scan_clock_read(12'h000, data, response, answered);
      if (!answered)
        fail("no AXI4-Lite response on scan_clk in scan mode");
@@ -643,7 +854,7 @@ diff -ruN a/tb/ipe_tb.sv b/tb/ipe_tb.sv
      else
        $display("run %s: ID %h read on scan_clk", test_name, data);
  
-@@ -3005,7 +3329,7 @@
+@@ -3005,7 +3528,7 @@
        axi_reset(8);
      join
      wait_cycles(16);
