@@ -206,6 +206,30 @@ extraction (setup at SS, hold at FF, functional mode):
      - +49.0
      - +44.8
 
+Review and testbench
+--------------------
+
+A review of the patch against the requirement and the plan, by cases worked
+cycle by cycle and a random testbench of its own, found no fault in the RTL
+and three in the documents, rows E1 to E3 of the design review: the
+integration notes still gave the clamp and ``ID`` 1, the slice port table
+allowed no count above 256 on ``cfg_data`` at all, and nothing said what a
+core reset does to a ``RUN`` write in flight. The patched testbench
+(``eco/ipe_top_eco1_bench.patch``) checks, in every run of every slice and
+with writes offered in both ``axi_clk`` phases, counts of 256, 257 and 511 by
+whole writes and byte 3 alone taking a count from 0 to 256 (accepted) and
+from 1 to 257 (refused), each refusal followed by a read-back and a lookup
+that must search the old bounds. The ``resets`` run sweeps a core reset from
+-4 to +11 cycles around the AW handshake of a refused write: the write is
+answered SLVERR before the reset at offsets 3 to 11 and merged again after it
+at -4 to 2, in every slice. On the patched RTL the twelve runs pass, coverage
+is 100% of lines and 99.1% of branches, and the mutant check catches 30 of 30
+and 20 of 20 mutants. On the release 1.0 RTL the ``axi`` and ``bounds`` runs
+fail (``ID`` and the first refused write), and a scratch RTL that keeps its
+first merge over a core reset fails the ``resets`` run. The testbench reaches
+no signal inside the design, so no check held in every run watches the slice
+ports themselves.
+
 Checks on the ECO
 -----------------
 
