@@ -861,7 +861,9 @@ ports, in the registers, in the timing budgets or in the slices.
 
 The slice is the release 1.0 slice, with the same GDS, LEF and Liberty, at the
 same four places. The top keeps its outline, pins and pin order, placement,
-clock tree, power grid and the wires of M8 and M9. The ECO adds 244 cells
+clock tree and the wires of M8 and M9, which the ECO's sign-off holds to
+release 1.0's, and its supply straps, which the ECO's steps do not edit. The
+ECO adds 244 cells
 near the run-bound logic and along the enables of its copy registers,
 removes 6, moves and resizes none and reroutes 419 nets
 (``runs/top_eco1.rst``).
