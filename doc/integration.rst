@@ -891,6 +891,16 @@ still ``ipe_top``. Take these views of the top for release 1.1:
    * - Slice views, restricted libraries
      - unchanged
 
+Release 1.1's top, the ECO on top 60, was signed off in the release run of
+release 1.1 (the run records, section Release 1.1): a clean clone of commit
+0e7f11a rebuilt slice 11 and top 60 as above, made the ECO on the rebuilt top
+and gave SIGNOFF PASS with its own configuration, 30 checks passed. Its
+setup (+18.8 ps at SS), hold (+3.8 ps at FF), drop (1.85% on ``VDD``) and
+power (464.35 mW) equal top 60's, because the worst paths and the supply
+current lie outside the change. Timed flat with four copies of slice 11, it
+gives +17.3 ps of setup at SS and +9.1 ps of hold at FF, and its ``core_clk``
+skew is 15.8, 16.9 and 19.9 ps at SS, TT and FF.
+
 Not delivered
 -------------
 

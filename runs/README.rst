@@ -662,3 +662,5 @@ Records
 * ``top_eco1.rst``: the first functional ECO, which refuses a ``RUN`` count above
   256: the patch, the netlist edit, the frozen figures and the slack before and
   after.
+* ``release_1_1.rst``: the release run of release 1.1, ``make signoff`` at all
+  three configurations from a clean clone, with the release bars on the ECO.
