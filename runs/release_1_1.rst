@@ -30,7 +30,7 @@ passed at both release 1.0 levels and on the ECO. Their main figures:
    * - Check
      - Release 1.0 (slice 11, top 60)
      - Release 1.1 top (top 60 ECO 1)
-   * - Equivalence of the final netlist with the RTL (eqcheck)
+   * - Equivalence of the final netlist with the RTL
      - both levels, exit 0
      - with the patched RTL, exit 0
    * - Cell list, synthesized and final netlists

@@ -21,7 +21,7 @@ SS:
 
 ::
 
-   first form, laypnr on the edited layout, func SS setup
+   first form, the router's timer on the edited layout, func SS setup
      u_axi_slave.address_q[3] -> ... -> u_run_bounds.cfg_valid_q[0]/D
      data arrival time    1230.61
      data required time   1100.82
@@ -154,8 +154,8 @@ was final), in ps:
      - +3.8
      - +3.8
 
-On the registers whose input logic changed, read by laypnr on the same
-extraction (setup at SS, hold at FF, functional mode):
+On the registers whose input logic changed, read by the router's timer on the
+same extraction (setup at SS, hold at FF, functional mode):
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,7 @@ Checks on the ECO
 -----------------
 
 On the same layout the project's own checks passed: equivalence of the final
-netlist with the patched RTL (eqcheck, exit 0), the cell list, the SLVT share
+netlist with the patched RTL (exit 0), the cell list, the SLVT share
 (16.19%), the instance and macro counts (245,219 netlist instances, 50
 macros), the four-state reset check on the patched RTL and on the netlist
 (``ID`` read as 0x1FE0_0002), the scan shift of all 56 chains, flat timing of
