@@ -14,13 +14,11 @@ include flow/check.mk
 include model/model.mk
 include tools/report.mk
 include tools/views.mk
-include eco/eco.mk
-include tools/eco.mk
 
-.PHONY: help layouts bench bench-slice bench-top bench-eco early early-slice early-top ci signoff signoff-slice signoff-top signoff-eco
+.PHONY: help layouts bench bench-slice bench-top early early-slice early-top ci signoff signoff-slice signoff-top
 
 help:
-	@echo "targets: libs synth-slice synth-top place-slice place-top route-slice bench early model ci signoff views eco"
+	@echo "targets: libs synth-slice synth-top place-slice place-top route-slice bench early model ci signoff views"
 
 # function checks of the sign-off command, one output folder a level
 bench: bench-slice bench-top
@@ -30,10 +28,6 @@ bench-slice:
 
 bench-top:
 	$(SIGNOFF) run signoff/ipe_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_top
-
-# the first ECO's function checks, on the patched copy of the RTL and bench
-bench-eco: eco-src
-	$(SIGNOFF) run signoff/ipe_top_eco1.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_eco
 
 # constraints and taps on the placed layouts
 early: early-slice early-top
@@ -51,25 +45,20 @@ layouts:
 	$(MAKE) floorplan-top place-top cts-top grt-top route-top eco-top gds-top
 	python3 flow/bumps.py $(TOP_RESULTS)/6_final.def signoff/ipe_top_bumps.toml
 
-# every landing: models, function, synthesis, layout, early sign-off, equivalence,
-# then the first ECO through detailed routing and its equivalence
+# every landing: models, function, synthesis, layout, early sign-off, equivalence
 ci:
 	$(MAKE) model-test
 	$(MAKE) libs test-check-cells test-check-flow
-	$(MAKE) bench bench-eco
+	$(MAKE) bench
 	$(MAKE) layouts
 	$(MAKE) test-project-checks
 	$(MAKE) check-floorplan-bad check-floorplan-slice check-floorplan-top
 	$(MAKE) check-flow
 	$(MAKE) early
 	$(MAKE) equiv-final
-	$(MAKE) synth-eco eco-layout check-flow-eco
-	$(MAKE) eco-netlist ECO_NETLIST_STAGE=6_1_fill ECO_NETLIST_OUT=build/eco/layout_netlist.v
-	$(MAKE) eco-equiv ECO_EQUIV_NETLIST=build/eco/layout_netlist.v
 	@echo "ci: all steps passed"
 
-# rebuild both levels, sign each off whole, then the project's own checks; then
-# the first ECO on the rebuilt top, its sign-off and the same checks on it
+# rebuild both levels, sign each off whole, then the project's own checks
 signoff:
 	$(MAKE) layouts
 	$(MAKE) equiv-final
@@ -78,10 +67,6 @@ signoff:
 	$(MAKE) project-checks CHECK_SLICE_NETLIST=build/pnr/ipe_slice/final_netlist.v CHECK_TOP_NETLIST=build/pnr/ipe_top/final_netlist.v
 	$(MAKE) flat-timing
 	$(MAKE) clock-tree-report
-	$(MAKE) eco
-	$(MAKE) eco-equiv
-	$(MAKE) signoff-eco
-	$(MAKE) eco-checks
 
 # whole runs write to build/signoff, where the top finds the slice's verdict
 signoff-slice:
@@ -89,6 +74,3 @@ signoff-slice:
 
 signoff-top:
 	$(SIGNOFF) run signoff/ipe_top.toml
-
-signoff-eco:
-	$(SIGNOFF) run signoff/ipe_top_eco1.toml

@@ -7,7 +7,6 @@ import json
 import re
 import subprocess
 import sys
-import tempfile
 import time
 from pathlib import Path
 
@@ -200,26 +199,6 @@ def spef_comparison(first, second):
             f" {totals_text}, because the extraction follows the libraries loaded.")
 
 
-def scan_start(layout_netlist, synth_netlist, scan_from):
-    """Give the synthesized netlist the scan connections of an earlier layout and compare."""
-    relation = f"{relative(synth_netlist)} given the scan connections of {relative(scan_from)}"
-    with tempfile.TemporaryDirectory() as folder:
-        derived = Path(folder) / "start.v"
-        run = subprocess.run([sys.executable, str(SCRIPTS / "eco_scan_netlist.py"), "--layout", str(scan_from),
-                              "--synth", str(synth_netlist), "--out", str(derived)], capture_output=True, text=True)
-        output = [line for line in (run.stdout + run.stderr).splitlines() if line.strip()]
-        if run.returncode != 0 or not derived.is_file():
-            reason = output[-1] if output else f"exit {run.returncode}"
-            return "FAIL", f"{relation} could not be derived: {reason}"
-        theirs = derived.read_text().splitlines()
-    ours = Path(layout_netlist).read_text().splitlines()
-    if ours == theirs:
-        return "PASS", f"{Path(layout_netlist).name}, which the layout took on, equals {relation}"
-    line = next((index for index, (first, second) in enumerate(zip(ours, theirs), 1) if first != second),
-                min(len(ours), len(theirs)) + 1)
-    return "FAIL", f"{relative(layout_netlist)} of the layout differs from {relation} at line {line}"
-
-
 def relative(path):
     return str(path).replace(f"{Path.cwd()}/", "")
 
@@ -311,14 +290,10 @@ def write(arguments):
         else:
             checks.append(("layout-order", "PASS", f"all {len(arguments.order)} pairs written in flow order"))
 
-    # Check that the layout started from the synthesized netlist handed off. An
-    # ECO's layout starts from an earlier database instead, and its netlist is
-    # the synthesized one given the scan connections of that database.
+    # Check that the layout started from the synthesized netlist handed off
     if arguments.layout_netlist:
         layout_netlist, synth_netlist = arguments.layout_netlist
-        if arguments.scan_from:
-            checks.append(("layout-netlist", *scan_start(layout_netlist, synth_netlist, arguments.scan_from)))
-        elif Path(layout_netlist).read_bytes() == Path(synth_netlist).read_bytes():
+        if Path(layout_netlist).read_bytes() == Path(synth_netlist).read_bytes():
             checks.append(("layout-netlist", "PASS", f"{Path(layout_netlist).name} of the layout equals {relative(synth_netlist)}"))
         else:
             checks.append(("layout-netlist", "FAIL", f"{relative(layout_netlist)} of the layout differs from {relative(synth_netlist)}"))
@@ -452,8 +427,6 @@ def main():
     command.add_argument("--layout", required=True)
     command.add_argument("--stamp", required=True)
     command.add_argument("--layout-netlist", nargs=2, metavar=("LAYOUT", "SYNTH"))
-    command.add_argument("--scan-from", metavar="NETLIST",
-                         help="routed netlist whose scan connections the layout's netlist adds to SYNTH")
     command.add_argument("--order", nargs=2, action="append", default=[], metavar=("EARLIER", "LATER"))
     command.add_argument("--checks", nargs="+", default=[])
     command.add_argument("--same", nargs=2, action="append", default=[], metavar=("FILE", "VIEW"))

@@ -17,7 +17,7 @@ WORD_MASK = (1 << 64) - 1
 CRC32C_POLY = 0x82F63B78
 CRC32_POLY = 0xEDB88320
 
-# ID of each revision; revision 2 refuses a run count above MAX_COUNT
+# ID of each revision; revision 2, the default, refuses a run count above MAX_COUNT
 ID_VALUES = {1: 0x1FE00001, 2: 0x1FE00002}
 ADDR_ID = 0x000
 ADDR_CONFIG = 0x004
@@ -240,7 +240,7 @@ class Slice:
 
 class IpeModel:
 
-    def __init__(self, strict=False, engines=ENGINES, revision=1):
+    def __init__(self, strict=False, engines=ENGINES, revision=2):
         if revision not in ID_VALUES:
             raise ValueError(f"no revision {revision}")
         self.revision = revision

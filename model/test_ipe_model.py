@@ -198,32 +198,46 @@ def test_staging_is_per_slice_and_cleared_by_reset():
 
 def test_id_and_config():
     model = m.IpeModel()
-    assert model.axi_read(m.ADDR_ID) == (m.OKAY, 0x1FE00001)
+    assert model.axi_read(m.ADDR_ID) == (m.OKAY, 0x1FE00002)
     assert model.axi_read(m.ADDR_CONFIG) == (m.OKAY, 0x00080414)
 
 
-def test_run_register_round_trip():
-    model = m.IpeModel()
+def test_revision_1_run_register_round_trip():
+    model = m.IpeModel(revision=1)
     addr = m.run_reg_addr(3, 7)
     assert addr == 0x17C
     assert model.axi_write(addr, 0xFFFF_FFFF) == m.OKAY
     assert model.axi_read(addr) == (m.OKAY, (256 << 16) | 0x3FF)
 
 
-def test_run_register_strobes():
+def test_run_register_round_trip():
     model = m.IpeModel()
+    addr = m.run_reg_addr(3, 7)
+    assert addr == 0x17C
+    assert model.axi_write(addr, 0xFFFF_FFFF) == m.SLVERR
+    assert model.axi_write(addr, 0x0100_03FF) == m.OKAY
+    assert model.axi_read(addr) == (m.OKAY, (256 << 16) | 0x3FF)
+
+
+@pytest.mark.parametrize("revision", [1, 2])
+def test_run_register_strobes(revision):
+    model = m.IpeModel(revision=revision)
     addr = m.run_reg_addr(1, 2)
     model.axi_write(addr, 0x0000_0123, 0x3)
     model.axi_write(addr, 0x0042_0000, 0x4)
     assert model.axi_read(addr)[1] == 0x0042_0123
     model.axi_write(addr, 0xFF00_0000, 0x1)
     assert model.axi_read(addr)[1] == 0x0042_0100
-    model.axi_write(addr, 0x0100_0000, 0x8)
-    assert model.axi_read(addr)[1] == 0x0100_0100
+    # byte 3 onto a count of 0x42 merges to 322: stored as 256, or refused
+    response = model.axi_write(addr, 0x0100_0000, 0x8)
+    if revision == 1:
+        assert (response, model.axi_read(addr)[1]) == (m.OKAY, 0x0100_0100)
+    else:
+        assert (response, model.axi_read(addr)[1]) == (m.SLVERR, 0x0042_0100)
 
 
-def test_run_count_saturates_at_256():
-    model = m.IpeModel()
+def test_revision_1_run_count_saturates_at_256():
+    model = m.IpeModel(revision=1)
     addr = m.run_reg_addr(0, 0)
     model.axi_write(addr, 0x0100_0000, 0xC)
     model.axi_write(addr, 0x0005_0000, 0x4)
@@ -232,8 +246,8 @@ def test_run_count_saturates_at_256():
     assert model.axi_read(addr)[1] == 256 << 16
 
 
-def test_revision_2_id():
-    assert m.IpeModel(revision=2).axi_read(m.ADDR_ID) == (m.OKAY, 0x1FE00002)
+def test_revision_1_id():
+    assert m.IpeModel(revision=1).axi_read(m.ADDR_ID) == (m.OKAY, 0x1FE00001)
 
 
 def test_revision_2_refuses_count_above_256():
@@ -273,7 +287,7 @@ def test_slverr_on_read_only_writes():
     model = m.IpeModel()
     assert model.axi_write(m.ADDR_ID, 0) == m.SLVERR
     assert model.axi_write(m.ADDR_CONFIG, 0) == m.SLVERR
-    assert model.axi_read(m.ADDR_ID)[1] == 0x1FE00001
+    assert model.axi_read(m.ADDR_ID)[1] == 0x1FE00002
 
 
 # Lookups and results
