@@ -23,32 +23,23 @@ VIEWS_SLICE_MODEL_ff = $(SLICE_RESULTS)/ipe_slice_fast.lib
 views_macros = $(if $(filter ipe_top,$(VIEWS_DESIGN_$(1))),$(TOP_RAMS) $(VIEWS_SLICE_MODEL_$(2)),$(SLICE_RAMS))
 views_libs = $(VIEWS_CELLS_$(2)) $(call views_macros,$(1),$(2))
 
-# Design, layout, synthesis and proof of each level. The first functional ECO
-# of the top is a level of its own (ipe_top_eco1) whose design stays ipe_top.
+# Design, layout, synthesis and proof of each level
 VIEWS_DESIGN_ipe_slice = ipe_slice
 VIEWS_DESIGN_ipe_top = ipe_top
-VIEWS_DESIGN_ipe_top_eco1 = ipe_top
 VIEWS_LAYOUT_ipe_slice = $(SLICE_RESULTS)
 VIEWS_LAYOUT_ipe_top = $(TOP_RESULTS)
-VIEWS_LAYOUT_ipe_top_eco1 = $(ECO_RESULTS)
 VIEWS_PNR_ipe_slice = $(SLICE_WORK)
 VIEWS_PNR_ipe_top = $(TOP_WORK)
-VIEWS_PNR_ipe_top_eco1 = $(ECO_DIR)
 VIEWS_SYNTH_ipe_slice = $(SYNTH_DIR)/ipe_slice
 VIEWS_SYNTH_ipe_top = $(SYNTH_DIR)/ipe_top
-VIEWS_SYNTH_ipe_top_eco1 = $(ECO_SYNTH)
 VIEWS_RTL_ipe_slice = rtl
 VIEWS_RTL_ipe_top = rtl
-VIEWS_RTL_ipe_top_eco1 = $(ECO_SRC)/rtl
 VIEWS_PROOF_ipe_slice = equiv-final
 VIEWS_PROOF_ipe_top = equiv-final
-VIEWS_PROOF_ipe_top_eco1 = eco-equiv
 
-# Netlist that each layout started from. The ECO took the routed release 1.0
-# top onto eco_netlist.v.
+# Netlist that each layout started from
 VIEWS_START_ipe_slice = $(SLICE_RESULTS)/1_2_yosys.v
 VIEWS_START_ipe_top = $(TOP_RESULTS)/1_2_yosys.v
-VIEWS_START_ipe_top_eco1 = $(ECO_DIR)/eco_netlist.v
 
 # Clocks and scan of each design and level
 VIEWS_CLOCKS_ipe_slice = clk 714
@@ -60,11 +51,8 @@ VIEWS_MODE_CLOCKS_ipe_top_shift = scan_clk
 VIEWS_SCAN_ipe_slice = scan-chains-slice CHECK_SLICE_NETLIST=$(VIEWS_DIR)/ipe_slice/ipe_slice_final.v
 VIEWS_SCAN_ipe_top = scan-chains-top CHECK_TOP_NETLIST=$(VIEWS_DIR)/ipe_top/ipe_top_final.v \
   CHECK_SLICE_NETLIST=$(VIEWS_DIR)/ipe_slice/ipe_slice_final.v
-VIEWS_SCAN_ipe_top_eco1 = scan-chains-top CHECK_TOP_NETLIST=$(VIEWS_DIR)/ipe_top_eco1/ipe_top_eco1_final.v \
-  CHECK_SLICE_NETLIST=$(VIEWS_DIR)/ipe_slice/ipe_slice_final.v
 VIEWS_SCAN_BENCH_ipe_slice = $(VIEWS_WORK)/ipe_slice/scan_slice/scan_shift_tb.sv
 VIEWS_SCAN_BENCH_ipe_top = $(VIEWS_WORK)/ipe_top/scan_top/scan_shift_tb.sv
-VIEWS_SCAN_BENCH_ipe_top_eco1 = $(VIEWS_WORK)/ipe_top_eco1/scan_top/scan_shift_tb.sv
 VIEWS_SCAN_BLOCKS_ipe_top = ipe_slice $(VIEWS_DIR)/ipe_slice/ipe_slice_scan.txt
 VIEWS_GDS_BLOCKS_ipe_top = --block ipe_slice=$(VIEWS_DIR)/ipe_slice/ipe_slice.gds
 
@@ -78,14 +66,11 @@ VIEWS_INPUTS_SLICE = $(VIEWS_INPUTS_ipe_slice) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SLICE_MODEL_$(corner))=views-slice) \
   $(foreach view,ipe_slice.lef ipe_slice.gds ipe_slice_final.v ipe_slice_scan.txt $(foreach corner,$(VIEWS_CORNERS),ipe_slice_$(corner).lib),$(VIEWS_DIR)/ipe_slice/$(view)=views-slice-handoff)
 VIEWS_INPUTS_ipe_top = $(call views_layout_inputs,ipe_top,gds-top,synth-top,$(VIEWS_START_ipe_top)=gds-top) $(VIEWS_INPUTS_SLICE)
-VIEWS_INPUTS_ipe_top_eco1 = $(call views_layout_inputs,ipe_top_eco1,eco-finish,synth-eco,$(ECO_RESULTS)/6_1_fill.odb=eco-layout \
-  $(VIEWS_START_ipe_top_eco1)=eco-layout $(TOP_RESULTS)/6_final.odb=gds-top $(TOP_RESULTS)/6_final.v=gds-top) $(VIEWS_INPUTS_SLICE)
 
 VIEWS_CHECKS = $(foreach corner,$(VIEWS_CORNERS),view-$(corner)) $(foreach mode,$(VIEWS_MODES),sdc-$(mode)) \
   scan-shift scan-trace supplies gds cells-synth cells-final cells-lvs libraries equivalence
 VIEWS_CHECKS_ipe_slice = $(VIEWS_CHECKS)
 VIEWS_CHECKS_ipe_top = $(VIEWS_CHECKS) $(foreach corner,$(VIEWS_CORNERS),slice-views-$(corner))
-VIEWS_CHECKS_ipe_top_eco1 = $(VIEWS_CHECKS_ipe_top)
 
 views_failed = || { tail -20 $(1); echo "views: FAIL, log in $(1)"; exit 1; }
 
@@ -225,20 +210,11 @@ VIEWS_ORDER_SLICE = $(VIEWS_ORDER_ipe_slice) \
   $(foreach corner,$(VIEWS_CORNERS),--order $(SLICE_RESULTS)/6_final.odb $(VIEWS_SLICE_MODEL_$(corner)))
 VIEWS_ORDER_ipe_top = $(call views_stage_order,ipe_top,1_2_yosys.v:6_final.odb $(VIEWS_FINAL_STAGES)) $(VIEWS_ORDER_SLICE)
 
-# The ECO's layout starts from the release 1.0 database and takes on
-# eco_netlist.v, the synthesized netlist given the scan connections of that
-# database's netlist
-VIEWS_ORDER_ipe_top_eco1 = --order $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v \
-  --order $(TOP_RESULTS)/6_final.v $(ECO_DIR)/eco_netlist.v --order $(ECO_SYNTH)/synth.v $(ECO_DIR)/eco_netlist.v \
-  --order $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.odb --order $(ECO_DIR)/eco_netlist.v $(ECO_RESULTS)/6_1_fill.odb \
-  $(call views_stage_order,ipe_top_eco1,6_1_fill.odb:6_final.odb $(VIEWS_FINAL_STAGES)) $(VIEWS_ORDER_SLICE)
-VIEWS_START_SCAN_ipe_top_eco1 = --scan-from $(TOP_RESULTS)/6_final.v
-
 # $(1) level, $(2) target
 define views_manifest
 	@$(VIEWS_MANIFEST) write --level $(1) --target $(2) --views $(VIEWS_DIR)/$(1) --work $(VIEWS_WORK)/$(1) \
 	  --layout $(VIEWS_LAYOUT_$(1)) --stamp $(VIEWS_WORK)/$(1)/inputs.json \
-	  --layout-netlist $(VIEWS_START_$(1)) $(VIEWS_DIR)/$(1)/$(1)_synth.v $(VIEWS_START_SCAN_$(1)) $(VIEWS_ORDER_$(1)) \
+	  --layout-netlist $(VIEWS_START_$(1)) $(VIEWS_DIR)/$(1)/$(1)_synth.v $(VIEWS_ORDER_$(1)) \
 	  --same $(VIEWS_PNR_$(1))/final_netlist.v $(VIEWS_DIR)/$(1)/$(1)_final.v --proof-target $(VIEWS_PROOF_$(1)) \
 	  --synth-record $(VIEWS_SYNTH_$(1))/run.txt \
 	  --model-note "$(VIEWS_MODEL_NOTE)" --checks $(VIEWS_CHECKS_$(1)) --out $(VIEWS_DIR)/$(1)/manifest.txt
@@ -260,7 +236,7 @@ define views_level
 	$(call views_manifest,$(1),$(2))
 endef
 
-.PHONY: views views-slice-handoff views-top-handoff views-eco-handoff test-views
+.PHONY: views views-slice-handoff views-top-handoff test-views
 
 # Write every level, the tops after the slice, whose views they read. Each runs
 # even when one before it has failed, so that every manifest is written.
@@ -268,7 +244,6 @@ views:
 	@status=0; \
 	  $(MAKE) --no-print-directory views-slice-handoff || status=1; \
 	  $(MAKE) --no-print-directory views-top-handoff || status=1; \
-	  $(MAKE) --no-print-directory views-eco-handoff || status=1; \
 	  exit $$status
 
 views-slice-handoff:
@@ -276,9 +251,6 @@ views-slice-handoff:
 
 views-top-handoff:
 	$(call views_level,ipe_top,$@)
-
-views-eco-handoff:
-	$(call views_level,ipe_top_eco1,$@)
 
 VIEWS_TEST = $(VIEWS_WORK)/test
 VIEWS_TEST_SLICE = $(VIEWS_DIR)/ipe_slice
@@ -300,10 +272,10 @@ views_test_manifest = $(VIEWS_MANIFEST) write --level ipe_slice --target test-vi
 # top GDS held to half a slice, a library changed after its derivation, a
 # missing layout, and a manifest without results, with changed inputs, with a
 # GDS older than its DEF, with a synthesized netlist that the layout did not
-# start from or, for the ECO, with the release 1.0 synthesized netlist
+# start from
 test-views: CHECKS_DIR = $(VIEWS_TEST)
 test-views: test-check-cells
-	@test -s $(VIEWS_TEST_SLICE)/manifest.txt -a -s $(VIEWS_DIR)/ipe_top/manifest.txt -a -s $(VIEWS_DIR)/ipe_top_eco1/manifest.txt \
+	@test -s $(VIEWS_TEST_SLICE)/manifest.txt -a -s $(VIEWS_DIR)/ipe_top/manifest.txt \
 	  || { echo "test-views: FAIL, make views writes the views that these tests spoil"; exit 1; }
 	@rm -rf $(VIEWS_TEST)
 	@mkdir -p $(VIEWS_TEST)/empty
@@ -343,11 +315,6 @@ test-views: test-check-cells
 	$(call expect_failure,test-views-layout-netlist,$(call views_test_manifest,--work $(VIEWS_WORK)/ipe_slice \
 	  --stamp $(VIEWS_WORK)/ipe_slice/inputs.json --layout-netlist $(VIEWS_TEST_SLICE)/ipe_slice_final.v \
 	  $(SYNTH_DIR)/ipe_slice/synth.v),of the layout differs from)
-	$(call expect_failure,test-views-eco-netlist,$(VIEWS_MANIFEST) write --level ipe_top_eco1 --target test-views \
-	  --views $(VIEWS_DIR)/ipe_top_eco1 --work $(VIEWS_WORK)/ipe_top_eco1 --layout $(ECO_RESULTS) \
-	  --stamp $(VIEWS_WORK)/ipe_top_eco1/inputs.json --layout-netlist $(VIEWS_START_ipe_top_eco1) \
-	  $(VIEWS_DIR)/ipe_top/ipe_top_synth.v $(VIEWS_START_SCAN_ipe_top_eco1) \
-	  --out $(VIEWS_TEST)/eco_manifest.txt,eco_netlist.v of the layout differs from)
 	python3 -c "import json, sys; stamps = json.load(open(sys.argv[1])); stamps[sys.argv[2]]['modified_ns'] = 0; \
 	  json.dump(stamps, open(sys.argv[3], 'w'))" $(VIEWS_WORK)/ipe_slice/inputs.json $(SLICE_RESULTS)/6_final.gds \
 	  $(VIEWS_TEST)/old_gds.json
