@@ -630,6 +630,156 @@ domain changes, and no chain ends on a synchronizer's first stage. Clock gates
 (``ipe_clock_gate``, an ICG cell with its test enable on ``scan_en``) cover
 the engines, the Bloom stage and the reorder output registers.
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells, so that a logic fix found after
+the masks are made can be wired on the metal layers alone. Spares stand in
+clusters, and each cluster holds the whole mix of its level, so that a change
+of a few gates finds every kind it needs within one cluster.
+
+.. list-table:: Mix of one cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Slice
+     - Top
+   * - Inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 1
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - 1 each
+   * - AND2, OR2
+     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 1 each
+     - 1 each
+   * - AOI21, OAI21, AOI22, OAI22
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` (LVT)
+     - 1 each
+     - 1 each
+   * - AOI211
+     - ``AOI211x1_ASAP7_75t_L``
+     - 1
+     - 0
+   * - XOR2, XNOR2
+     - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 1 each
+     - 1 each
+   * - Scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 1
+   * - Tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - 2
+     - 1
+   * - Cells a cluster
+     -
+     - 20
+     - 14
+
+Every gate is from the restricted list at x1 drive or more, and none is SLVT.
+The gates are LVT, the base Vt of both levels, so that a spare can stand in a
+path at 1.4 GHz. The flop is the RVT scan flop that most registers use. Every
+gate input is tied to a tie cell of its cluster, taken in turn, and every gate
+output is left open. A gate with all inputs low draws no crowbar current, and a
+change only moves the wires at its pins.
+
+Each spare flop has D on its cluster's first tie cell, its clock on the level's
+core clock net (the ``clk`` port in the slice, the core clock mux's output at
+the top) and its scan enable on ``scan_en``. It is placed and fixed after the
+first global placement and before the chains are stitched, so the stitch takes
+it into a chain by its place like any register. A later change that uses the
+flop therefore keeps full scan and needs no new clock wiring. While unused, a
+spare flop still loads the clock tree and toggles its own clock pin. Its cost
+in clock power is given in the run record of release 2.0.
+
+The spares of the slice add 43 flops to its 9,155 registers, and its 12 chains
+then hold 766 or 767 flops each. The top's 8 chains, which the package fixes,
+can hold 8,000 flops. With 7,923 registers chained, that leaves room for 77
+spare flops. The top uses 53, one for each cluster, and its chains hold 997
+flops each. The floorplan script stops when the clusters would need more room
+than the chains have.
+
+Clusters
+~~~~~~~~
+
+The clusters stand on a grid over each region of a level's logic, so that
+every standard cell has a cluster centre within 20 um in the slice and 30 um at
+the top. Each region gets the fewest rows and columns of clusters that bring
+every point of it within 80% of that reach, which leaves the rest for a
+cluster's own spread and for legalization. The floorplan script derives the
+regions and the grid from the outline and writes the centres into the
+floorplan.
+
+.. list-table:: Spare clusters by region
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Size (um)
+     - Clusters
+   * - Slice
+     - west and east Bloom channels
+     - 18.0 x 169.4 each
+     - 1 x 8 each
+   * - Slice
+     - engine channel
+     - 48.1 x 169.4
+     - 2 x 10
+   * - Slice
+     - north strip
+     - 151.0 x 20.1
+     - 7 x 1
+   * - Top
+     - west band
+     - 64.3 x 494.1
+     - 2 x 14
+   * - Top
+     - south band, east of the west band
+     - 315.8 x 29.4
+     - 9 x 1
+   * - Top
+     - north band, between the west band and the eFuse keep-out
+     - 245.8 x 70.1
+     - 8 x 2
+
+The global route of release 1.0 overflowed the slice by a track at about 110
+gcell edges. Nearly all lie beside the west fence banks' pins and over the gap
+between the two stacked fence banks, at mid-height of the channels, and a few
+lie at the east fence gap. A cluster standing there would leave a later change
+no free track, so the slice's channels take an even number of rows, which keeps
+every cluster at least 8.5 um above or below mid-height. No cluster then lies
+on a marker. At the top the markers lie where the west band turns into the
+south band and along the slices' west edges. The nearest clusters stand 8 um
+and more from them, and the final route's markers lie 16 um and more from a
+cluster.
+
+The slice holds 43 clusters of 20 cells (860), and the top 53 of 14 (742).
+Against release 1.0's standard cells, fill and taps excluded (50,570 in the
+slice and 42,651 at the top), that is 1.7% at each level. The slice's core is
+still sized at 62% from its netlist without spares.
+
+Insertion and protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates and the remaining tie cells come after global placement and before
+repair and detailed placement. Each cell is placed and fixed on the free site
+nearest its cluster's centre, so a cluster forms a compact patch around its
+flop. Gates, tie cells and tie nets are marked don't-touch, so repair, resizing
+and buffering leave them alone, and fill only takes the sites around them. The
+flops are don't-touch too, except while the clock tree is built, because the
+tree builder refuses a don't-touch sink. The spare check measures all of this
+on each level's final DEF (see Verification).
+
 Cells
 -----
 
