@@ -60,6 +60,15 @@ ENGINE_DENSITY = 0.58
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+# Spare cells stand in clusters on a grid over each level's logic, so that every
+# standard cell has a cluster centre within the reach. The grid is planned for a
+# share of the reach, which leaves the rest to the spread of a cluster's own cells
+# and to their legalization.
+SPARE_REACH = {"ipe_slice": 20.0, "ipe_top": 30.0}
+SPARE_PLAN_SHARE = 0.8
+SCAN_CHAIN_LENGTH = 1000
+TOP_CHAINS = 8
+
 
 def snap_up(value, step):
     return math.ceil(value / step - 1e-9) * step
@@ -334,6 +343,63 @@ def top_plan(summary, slice_size, pin_span):
     }
 
 
+def cluster_grid(box, reach, even_rows=False):
+    """Fewest clusters in rows and columns over a box that bring every point within reach."""
+    width, height = box[2] - box[0], box[3] - box[1]
+    best = None
+    for columns in range(1, int(width / reach) + 3):
+        half_x = width / (2 * columns)
+        if half_x >= reach:
+            continue
+        rows = max(1, math.ceil(height / (2 * math.sqrt(reach * reach - half_x * half_x))))
+        rows += rows % 2 if even_rows else 0
+        if best is None or columns * rows < best[0] * best[1]:
+            best = (columns, rows)
+    columns, rows = best
+    return [[round(box[0] + (i + 0.5) * width / columns, 3), round(box[1] + (j + 0.5) * height / rows, 3)]
+            for j in range(rows) for i in range(columns)]
+
+
+def spare_plan(plan):
+    """Regions of a level's logic and the spare clusters' centres over them."""
+    if plan["level"] == "ipe_slice":
+        core = plan["core"]
+        top_of_columns = core[1] + COLUMN_H
+        west_fence = min(m["x"] for m in plan["macros"] if m["orient"] == "MY" and m["x"] > core[0] + 1)
+        east_fence = plan["engine_region"][2]
+        regions = {
+            "west_bloom_channel": [core[0] + MACRO_W, core[1], west_fence, top_of_columns],
+            "engine_channel": plan["engine_region"],
+            "east_bloom_channel": [east_fence + MACRO_W, core[1], core[2] - MACRO_W, top_of_columns],
+            "north_strip": [core[0], top_of_columns, core[2], core[3]],
+        }
+    else:
+        west = plan["west_band"][2]
+        regions = {
+            "west_band": plan["west_band"],
+            "south_band": [west, 0.0, plan["die"][2], plan["south_band"][3]],
+            "north_band": [west, plan["north_band"][1], plan["keepout"][0], plan["die"][3]],
+        }
+    # The slice's channels route most densely at mid-height, beside the gap between
+    # the stacked fence banks, so their grids take an even number of rows to keep
+    # every cluster off that level
+    reach = SPARE_REACH[plan["level"]]
+    clusters = []
+    for name, box in regions.items():
+        even_rows = name.endswith("channel")
+        for centre in cluster_grid(box, SPARE_PLAN_SHARE * reach, even_rows):
+            clusters.append([name] + centre)
+    plan["spare_reach"] = reach
+    plan["spare_regions"] = {name: [round(v, 3) for v in box] for name, box in regions.items()}
+    plan["spare_clusters"] = clusters
+    if plan["level"] == "ipe_top":
+        room = TOP_CHAINS * SCAN_CHAIN_LENGTH - plan["scan_flops"] - plan["flops_to_swap"]
+        plan["spare_flop_room"] = room
+        if len(clusters) > room:
+            sys.exit(f"floorplan: {len(clusters)} spare clusters with a flop each, but the top's chains "
+                     f"have room for {room}")
+
+
 def write_tcl(plan, path):
     with open(path, "w") as out:
         out.write(f"set fp_level {plan['level']}\n")
@@ -347,6 +413,8 @@ def write_tcl(plan, path):
         if "channels" in plan:
             boxes = " ".join("{" + " ".join(str(v) for v in box) + "}" for box in plan["channels"])
             out.write(f"set fp_channels {{{boxes}}}\n")
+        clusters = " ".join(f"{{{name} {x} {y}}}" for name, x, y in plan["spare_clusters"])
+        out.write(f"set fp_spare_clusters {{{clusters}}}\n")
         out.write("set fp_macros {\n")
         for macro in plan["macros"]:
             out.write(f"  {{{{{macro['name']}}} {macro['x']} {macro['y']} {macro['orient']}}}\n")
@@ -390,6 +458,8 @@ def main():
         if len(plan["macros"]) != 6:
             sys.exit(f"floorplan: expected 4 slices and 2 reorder banks, found {len(plan['macros'])} macros")
 
+    spare_plan(plan)
+    print(f"floorplan: {len(plan['spare_clusters'])} spare clusters within {plan['spare_reach']:.0f} um of the logic")
     for note in plan["notes"]:
         print(f"floorplan: note: {note}")
     print(f"floorplan: die {plan['die'][2]:.2f} x {plan['die'][3]:.2f} um, "

@@ -6,6 +6,7 @@ export DESIGN_NICKNAME = ipe_slice
 
 IPE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 IPE_SCRIPTS = $(IPE_ROOT)/flow/scripts
+export IPE_SCRIPTS_DIR = $(IPE_SCRIPTS)
 
 export SDC_FILE ?= $(IPE_ROOT)/constraints/ipe_slice_func.sdc
 
@@ -34,7 +35,8 @@ export IO_CONSTRAINTS = $(IPE_SCRIPTS)/pins_slice.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(IPE_SCRIPTS)/pins_slice.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IPE_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IPE_SCRIPTS)/spare_flops_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(IPE_SCRIPTS)/spare_gates.tcl
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 

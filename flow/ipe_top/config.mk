@@ -6,6 +6,7 @@ export DESIGN_NICKNAME = ipe_top
 
 IPE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 IPE_SCRIPTS = $(IPE_ROOT)/flow/scripts
+export IPE_SCRIPTS_DIR = $(IPE_SCRIPTS)
 
 export SDC_FILE ?= $(IPE_ROOT)/constraints/ipe_top_func.sdc
 
@@ -40,9 +41,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(IPE_SCRIPTS)/pins_top.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(IPE_SCRIPTS)/top_regions.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IPE_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IPE_SCRIPTS)/spare_flops_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(IPE_SCRIPTS)/top_regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(IPE_SCRIPTS)/top_release_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(IPE_SCRIPTS)/top_global_place_finish.tcl
 export PRE_RESIZE_TCL = $(IPE_SCRIPTS)/cross_nets.tcl
 export POST_RESIZE_TCL = $(IPE_SCRIPTS)/top_repair.tcl
 export PLACE_DENSITY = 0.60

@@ -1,5 +1,9 @@
 # Clock tree finish
 
+# The tree is built: keep the spare flops from repair again
+source [file join $::env(IPE_SCRIPTS_DIR) spare_cells.tcl]
+ipe_spare_keep_flops 1
+
 # Check that every RAM clock pin hangs on the register tree, under a leaf buffer
 # of the ungated clock, and not on a tree or gate of its own
 set block [ord::get_db_block]

@@ -1,5 +1,9 @@
 # Top clock tree finish
 
+# The tree is built: keep the spare flops from repair again
+source [file join $::env(IPE_SCRIPTS_DIR) spare_cells.tcl]
+ipe_spare_keep_flops 1
+
 # Report the driver of each slice and reorder bank clock pin
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

@@ -1,5 +1,9 @@
 # Top clock tree preparation
 
+# The tree builder refuses a kept sink: free the spare flops until it is built
+source [file join $::env(IPE_SCRIPTS_DIR) spare_cells.tcl]
+ipe_spare_keep_flops 0
+
 # Estimate clock wires on M5, where the tree's trunks and leaves are routed
 set_wire_rc -clock -layer M5
 
