@@ -21,21 +21,26 @@ SLICE_ABSTRACT = $(SLICE_RESULTS)/ipe_slice.lef
 TOP_WORK = $(PNR_BUILD)/ipe_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ipe_top/base
 TOP_LEFS = $(CELL_LEFS) $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef $(SLICE_ABSTRACT)
+TOP_INPUTS = $(PNR_ROOT)/tools/top_global_route.tcl $(SLICE_ABSTRACT) $(foreach corner,slow fast typical,$(SLICE_RESULTS)/ipe_slice_$(corner).lib) $(SLICE_RESULTS)/6_final.gds
 
 # Cells the flow must never insert: the removed list, sub-x1 drives and the flop without a scan twin
 PNR_DONT_USE = *xp33* *xp5* *xp67* DFFHQx4* $(if $(wildcard $(REMOVED_CELLS)),$(shell awk '!/^#/ && NF {print $$1}' $(REMOVED_CELLS)))
 
-# $(1) level, $(2) work folder, $(3) netlist, $(4) SDC, $(5) ORFS targets
+# $(1) level, $(2) work folder, $(3) netlist, $(4) SDC, $(5) ORFS targets, $(6) other inputs
 define pnr_make
 	@test -s $(REMOVED_CELLS) || { echo "pnr: $(REMOVED_CELLS) is missing"; exit 1; }
 	@test -s $(3) || { echo "pnr: netlist $(3) is missing"; exit 1; }
 	@test -s $(4) || { echo "pnr: constraints $(4) are missing"; exit 1; }
 	mkdir -p $(2)/results/asap7/$(1)/base $(2)/logs/asap7/$(1)/base
-	@# The flow is told that the netlist is old (-o below), so it would keep a database
-	@# read from an earlier netlist: drop every stage when the netlist's content changes
-	@cmp -s $(3) $(2)/results/asap7/$(1)/base/1_2_yosys.v || \
-	  { echo "pnr: $(1) netlist changed, dropping the earlier stages"; \
+	@# The flow is told that the netlist is old (-o below), and it never reads the
+	@# hooks' or floorplan's content, so it would keep a database made from earlier
+	@# inputs: drop every stage when the content of any of them changes
+	@cat $(3) $(4) $(2)/floorplan.tcl $(PNR_ROOT)/flow/$(1)/config.mk $(PNR_ROOT)/flow/scripts/*.tcl $(6) \
+	  | sha256sum > $(2)/inputs.sha256.new
+	@cmp -s $(2)/inputs.sha256.new $(2)/results/asap7/$(1)/base/inputs.sha256 || \
+	  { echo "pnr: $(1) inputs changed, dropping the earlier stages"; \
 	    rm -f $(2)/results/asap7/$(1)/base/[1-6]_*.odb $(2)/results/asap7/$(1)/base/[1-6]_*.sdc; }
+	mv $(2)/inputs.sha256.new $(2)/results/asap7/$(1)/base/inputs.sha256
 	cp -p $(3) $(2)/results/asap7/$(1)/base/1_2_yosys.v
 	cp -p $(4) $(2)/results/asap7/$(1)/base/1_2_yosys.sdc
 	$(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -133,11 +138,11 @@ $(TOP_WORK)/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT) $(PNR_ROOT)/flow/floo
 	python3 $(PNR_ROOT)/flow/floorplan.py top --netlist $(TOP_NETLIST) --lef $(TOP_LEFS) --out $(TOP_WORK)/floorplan
 
 floorplan-top: $(TOP_WORK)/floorplan.mk
-	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) floorplan)
+	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) floorplan,$(TOP_INPUTS))
 	$(call pnr_picture,$(TOP_WORK),$(TOP_RESULTS),2_floorplan,$(TOP_LEFS),$(TOP_WORK)/2_floorplan.png)
 
 place-top: $(TOP_WORK)/floorplan.mk
-	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) place)
+	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) place,$(TOP_INPUTS))
 	$(call pnr_picture,$(TOP_WORK),$(TOP_RESULTS),3_place,$(TOP_LEFS),$(TOP_WORK)/3_place.png)
 
 # Draw the placed top at 0.25 um a pixel, the coarsest scale at which its cells show,
@@ -176,20 +181,20 @@ trial-route-top:
 
 # Clock tree, routing and finish of the top, each stage from the saved one before it
 cts-top: $(TOP_WORK)/floorplan.mk
-	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) cts)
+	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) cts,$(TOP_INPUTS))
 	grep -hE "^clock tree|WNS|worst" $(TOP_WORK)/logs/asap7/ipe_top/base/4_1_cts.log | tail -20
 
 # laypnr's repair sharpens the edges of every net into or over a slice against crosstalk,
 # which no limit asks for, with some 2,000 buffers
 grt-top: $(TOP_WORK)/floorplan.mk
-	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) PRE_GLOBAL_ROUTE_TCL=$(PNR_ROOT)/tools/top_global_route.tcl grt)
+	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) PRE_GLOBAL_ROUTE_TCL=$(PNR_ROOT)/tools/top_global_route.tcl grt,$(TOP_INPUTS))
 	grep -h "GRT-9010" $(TOP_WORK)/logs/asap7/ipe_top/base/5_1_grt.log | tail -1
 
 route-top: $(TOP_WORK)/floorplan.mk
-	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) route)
+	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) route,$(TOP_INPUTS))
 
 gds-top: $(TOP_WORK)/floorplan.mk
-	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) finish)
+	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) finish,$(TOP_INPUTS))
 
 .PHONY: eco-top
 
