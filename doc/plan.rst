@@ -635,79 +635,117 @@ Spare cells
 
 From release 2.0 both levels carry spare cells, so that a logic fix found after
 the masks are made can be wired on the metal layers alone. Spares stand in
-clusters, and each cluster holds the whole mix of its level, so that a change
-of a few gates finds every kind it needs within one cluster.
+clusters, and each cluster holds every kind of gate, so that a change of a few
+gates finds what it needs within one cluster. Three mixes are used.
 
-.. list-table:: Mix of one cluster
+.. list-table:: Cells of one cluster, by mix
    :header-rows: 1
 
    * - Kind
-     - Cell
-     - Slice
-     - Top
+     - Cell (LVT)
+     - Light
+     - Full
+     - Engine
    * - Inverter
-     - ``INVx2_ASAP7_75t_L``
+     - ``INVx2``
      - 2
-     - 1
+     - 2
+     - 4
    * - Buffer
-     - ``BUFx2_ASAP7_75t_L``
-     - 2
+     - ``BUFx2``
      - 1
+     - 2
+     - 3
    * - NAND2, NOR2
-     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
      - 2 each
-     - 1 each
+     - 3 each
    * - AND2, OR2
-     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - ``AND2x2``, ``OR2x2``
      - 1 each
      - 1 each
+     - 3 each
    * - AOI21, OAI21, AOI22, OAI22
-     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` (LVT)
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
      - 1 each
      - 1 each
+     - 3 each
    * - AOI211
-     - ``AOI211x1_ASAP7_75t_L``
-     - 1
+     - ``AOI211x1``
      - 0
+     - 1
+     - 3
    * - XOR2, XNOR2
-     - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - ``XOR2x1``, ``XNOR2x1``
      - 1 each
      - 1 each
+     - 3 each
    * - Scan flop
-     - ``SDFHx1_ASAP7_75t_R``
+     - ``SDFHx1``
      - 1
      - 1
+     - 3
    * - Tie low
-     - ``TIELOx1_ASAP7_75t_L``
-     - 2
+     - ``TIELOx1``
      - 1
-   * - Cells a cluster
+     - 2
+     - 3
+   * - Cells
      -
+     - 15
      - 20
-     - 14
+     - 46
 
-Every gate is from the restricted list at x1 drive or more, and none is SLVT.
-The gates are LVT, the base Vt of both levels, so that a spare can stand in a
-path at 1.4 GHz. The flop is the RVT scan flop that most registers use. Every
-gate input is tied to a tie cell of its cluster, taken in turn, and every gate
-output is left open. A gate with all inputs low draws no crowbar current, and a
-change only moves the wires at its pins.
+Every cell is LVT, from the restricted list, at x1 drive or more, so that a
+spare can stand in a path at 1.4 GHz. The flop is LVT too, because an RVT flop
+would cost a changed path about 34 ps at SS (clock to QN and setup), more than
+the slice's setup slack, and a metal-only change cannot swap the Vt later.
+Every gate input is tied to a tie cell of its cluster, taken in turn, and every
+gate output is left open. A gate with its inputs low draws no crowbar current,
+and a change moves only the wires at its pins.
+
+The top's clusters and the slice's Bloom channels take the light mix. The
+slice's engine channel and north strip take the full mix, except over the
+engines' control band, the north fifth of the engine channel and the strip
+above it, where the control registers of all 20 engines stand. A fix in the
+engine is made once for each engine, so the clusters there take the engine
+mix. Its 7 clusters hold 21 flops, 28 inverters and 21 of every other gate
+kind, enough for a counter bit with its reset (a flop, XOR2, NAND2 and AND2) in
+every engine, each within 20 um of the engine's own registers.
+
+Spare flops
+~~~~~~~~~~~
 
 Each spare flop has D on its cluster's first tie cell, its clock on the level's
 core clock net (the ``clk`` port in the slice, the core clock mux's output at
 the top) and its scan enable on ``scan_en``. It is placed and fixed after the
 first global placement and before the chains are stitched, so the stitch takes
 it into a chain by its place like any register. A later change that uses the
-flop therefore keeps full scan and needs no new clock wiring. While unused, a
-spare flop still loads the clock tree and toggles its own clock pin. Its cost
-in clock power is given in the run record of release 2.0.
+flop keeps full scan and needs no new clock wiring.
 
-The spares of the slice add 43 flops to its 9,155 registers, and its 12 chains
-then hold 766 or 767 flops each. The top's 8 chains, which the package fixes,
-can hold 8,000 flops. With 7,923 registers chained, that leaves room for 77
-spare flops. The top uses 53, one for each cluster, and its chains hold 997
-flops each. The floorplan script stops when the clusters would need more room
-than the chains have.
+A change that uses a spare flop must allow for what the flop lacks. It has no
+reset, and the design's registers reset synchronously, so D must be gated with
+the unit's synchronized reset through a NAND2, NOR2 or AND2 of the cluster. It
+gives only QN, so the state is inverted or an inverter follows. At the top
+every spare flop is on the core clock, and a fix inside the ``axi_clk`` domain
+(the AXI4-Lite slave) finds no spare flop on its clock. Moving a spare flop to
+``axi_clk`` would put a second domain into its chain without a lockup latch.
+Hold buffers for a change come from the cluster's own buffers.
+
+While unused, a spare flop still toggles its clock pin and loads its leaf of
+the clock tree. At TT, 0.7 V and 1.4 GHz, with D and QN constant, its internal
+clock power and the switching of its clock pin's load come to about 1.9 uW (run
+record of release 2.0), plus its share of the leaf wire. The slice's 57 spare
+flops take about 0.11 mW of its 103 mW, and the whole block's about 0.5 mW.
+
+The spares add 57 flops to the slice's 9,155 registers, and its 12 chains then
+hold 767 or 768 flops each. The top's 8 chains, which the package fixes, can
+hold 8,000 flops. With 7,923 registers chained, that leaves room for 77 spare
+flops. The top uses 53, one for each cluster, and its chains hold 997 flops
+each. The floorplan script reads the chain count from the package and the
+flops of each mix from the insertion script, and stops when the spare flops
+would not fit.
 
 Clusters
 ~~~~~~~~
@@ -717,8 +755,9 @@ every standard cell has a cluster centre within 20 um in the slice and 30 um at
 the top. Each region gets the fewest rows and columns of clusters that bring
 every point of it within 80% of that reach, which leaves the rest for a
 cluster's own spread and for legalization. The floorplan script derives the
-regions and the grid from the outline and writes the centres into the
-floorplan.
+regions and the grid from the outline, moves the centres as below, checks that
+every point of each region off the macros lies within 90% of the reach, and
+writes the centres and their mixes into the floorplan.
 
 .. list-table:: Spare clusters by region
    :header-rows: 1
@@ -727,46 +766,62 @@ floorplan.
      - Region
      - Size (um)
      - Clusters
+     - Mix
    * - Slice
      - west and east Bloom channels
      - 18.0 x 169.4 each
      - 1 x 8 each
+     - light
    * - Slice
      - engine channel
      - 48.1 x 169.4
      - 2 x 10
+     - full, engine in the north two rows
    * - Slice
      - north strip
      - 151.0 x 20.1
      - 7 x 1
+     - full, engine over the engine channel
    * - Top
      - west band
      - 64.3 x 494.1
      - 2 x 14
+     - light
    * - Top
      - south band, east of the west band
      - 315.8 x 29.4
      - 9 x 1
+     - light
    * - Top
      - north band, between the west band and the eFuse keep-out
      - 245.8 x 70.1
      - 8 x 2
+     - light
 
-The global route of release 1.0 overflowed the slice by a track at about 110
-gcell edges. Nearly all lie beside the west fence banks' pins and over the gap
-between the two stacked fence banks, at mid-height of the channels, and a few
-lie at the east fence gap. A cluster standing there would leave a later change
-no free track, so the slice's channels take an even number of rows, which keeps
-every cluster at least 8.5 um above or below mid-height. No cluster then lies
-on a marker. At the top the markers lie where the west band turns into the
-south band and along the slices' west edges. The nearest clusters stand 8 um
-and more from them, and the final route's markers lie 16 um and more from a
-cluster.
+The global route of release 1.0 overflowed the slice by a track at 110 gcell
+edges. 88 lie beside the west fence banks' pins, 5 at the east fence gap and 9
+in the east Bloom channel at mid-height, and the rest near the north end of
+the engine channel. The slice's channels therefore take an even number of rows,
+which keeps every cluster about 8.5 um above or below mid-height. Some clusters
+still stand near a marker: one lies 1.7 um from the east Bloom channel's
+mid-height group and one 3.3 um from a marker at the north end of the engine
+channel, and 16 of the 110 markers lie within 8.5 um of a centre. At the top
+the markers lie where the west band turns into the south band and along the
+slices' west edges, 8 um and more from a cluster.
 
-The slice holds 43 clusters of 20 cells (860), and the top 53 of 14 (742).
-Against release 1.0's standard cells, fill and taps excluded (50,570 in the
-slice and 42,651 at the top), that is 1.7% at each level. The slice's core is
-still sized at 62% from its netlist without spares.
+Two more rules move a centre at the top. A row within 5 um of the clock
+trunk's line (the middle of the south band, and 15 um above the north band's
+foot) moves 5 um off it, so the trunk's buffers and wide wires keep their
+places. A centre that falls on a macro, grown by its halo and 2 um, moves to
+the nearest side that is not the macro's pin edge. One centre fell on the
+second reorder bank and stands east of it. With these moves every point of the
+top's bands lies within 26.2 um of a centre, and every point of the slice's
+regions within 14.4 um.
+
+The slice holds 43 clusters (16 light, 20 full and 7 engine, 962 cells) and the
+top 53 light clusters (795 cells). Against release 1.0's standard cells, fill
+and taps excluded (50,570 in the slice and 42,651 at the top), that is 1.9% at
+each level. The slice's core is still sized at 62% from its netlist without spares.
 
 Insertion and protection
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -774,11 +829,20 @@ Insertion and protection
 The gates and the remaining tie cells come after global placement and before
 repair and detailed placement. Each cell is placed and fixed on the free site
 nearest its cluster's centre, so a cluster forms a compact patch around its
-flop. Gates, tie cells and tie nets are marked don't-touch, so repair, resizing
-and buffering leave them alone, and fill only takes the sites around them. The
-flops are don't-touch too, except while the clock tree is built, because the
-tree builder refuses a don't-touch sink. The spare check measures all of this
-on each level's final DEF (see Verification).
+flops. Gates, tie cells and tie nets are marked don't-touch, so repair,
+resizing and buffering leave them alone, and fill only takes the sites around
+them. The flops are don't-touch too, except while the clock tree is built,
+because the tree builder refuses a don't-touch sink.
+
+The spare check measures all of this on each level's final DEF: the spares by
+master and cluster against each cluster's mix, their connections, their fixed
+placement, the share of the level's cells and the distance from every standard
+cell to its nearest cluster centre. The spare flops have no observable output
+in functional mode, because scan_en is 0 there and their QN reaches only scan
+inputs and ``scan_out``. The equivalence proof, which holds ``scan_en`` at 0 and
+leaves the scan outputs out, the four-state reset check, the gate-level runs,
+the scan shift of every chain, the cell list check and the SLVT share are run
+with the spares in.
 
 Cells
 -----

@@ -26,7 +26,8 @@ check-floorplan-top:
 
 # Each bad layout must fail: the slice has a mirrored macro facing the wrong way, a pin off the
 # north edge, M7 pins and settings and no chains; the top has a row in the keep-out and misses
-# three of its routing blockages
+# three of its routing blockages. The top's floorplan must stop when its spare clusters carry
+# two flops each, more than its chains hold.
 check-floorplan-bad:
 	@mkdir -p $(CHECK_ROOT)/build/checks
 	@if python3 $(CHECK_ROOT)/scripts/check_floorplan.py slice --stage placed \
@@ -49,3 +50,15 @@ check-floorplan-bad:
 	@grep -q "^FAIL: no row in the keep-out" $(CHECK_ROOT)/build/checks/floorplan_bad_top.log
 	@grep -q "^FAIL: routing blockages" $(CHECK_ROOT)/build/checks/floorplan_bad_top.log
 	@echo "check-floorplan-bad: the bad top failed on its planted faults"
+	@sed 's/^set ::ipe_spare_flops(light) 1$$/set ::ipe_spare_flops(light) 2/' $(CHECK_ROOT)/flow/scripts/spare_cells.tcl \
+	  > $(CHECK_ROOT)/build/checks/spare_cells_two_flops.tcl
+	@grep -q "^set ::ipe_spare_flops(light) 2$$" $(CHECK_ROOT)/build/checks/spare_cells_two_flops.tcl
+	@if python3 $(CHECK_ROOT)/flow/floorplan.py top --netlist $(CHECK_ROOT)/build/synth/ipe_top/synth.v \
+	  --lef $(CHECK_TOP_LEFS) --out $(CHECK_ROOT)/build/checks/floorplan_two_flops \
+	  --spare-mix $(CHECK_ROOT)/build/checks/spare_cells_two_flops.tcl \
+	  > $(CHECK_ROOT)/build/checks/floorplan_two_flops.log 2>&1; then \
+	  cat $(CHECK_ROOT)/build/checks/floorplan_two_flops.log; echo "check-floorplan-bad: two spare flops a cluster passed"; exit 1; \
+	fi
+	@cat $(CHECK_ROOT)/build/checks/floorplan_two_flops.log
+	@grep -q "spare flops, but the top's 8 chains have room for" $(CHECK_ROOT)/build/checks/floorplan_two_flops.log
+	@echo "check-floorplan-bad: the top's floorplan stopped on spare flops beyond its chains"

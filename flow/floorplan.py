@@ -6,6 +6,7 @@ import json
 import math
 import re
 import sys
+from pathlib import Path
 
 SITE_W = 0.054
 ROW_H = 0.27
@@ -66,8 +67,16 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # and to their legalization.
 SPARE_REACH = {"ipe_slice": 20.0, "ipe_top": 30.0}
 SPARE_PLAN_SHARE = 0.8
+SPARE_MOVED_SHARE = 0.9
+SPARE_MACRO_CLEARANCE = 2.0
+SPARE_TRUNK_CLEARANCE = 5.0
+ENGINE_BAND_SHARE = 0.2
 SCAN_CHAIN_LENGTH = 1000
-TOP_CHAINS = 8
+MACRO_HALO = 1.08
+# the top's clock trunk runs along the middle of the south band and this far
+# above the north band's foot
+TRUNK_NORTH_OFFSET = 15.0
+ROOT = Path(__file__).resolve().parent.parent
 
 
 def snap_up(value, step):
@@ -214,13 +223,13 @@ def slice_plan(summary, utilization):
         row = position % 4
         x, orient = columns[column]
         y = core[1] + COLUMN_H - (row + 1) * BLOOM_H - row * BLOOM_GAP
-        macros.append({"name": name, "x": round(x, 3), "y": round(y, 3), "orient": orient})
+        macros.append({"name": name, "master": BLOOM_MACRO, "x": round(x, 3), "y": round(y, 3), "orient": orient})
     for position, name in enumerate(fence):
         column = "fence_west" if position < 2 else "fence_east"
         row = position % 2
         x, orient = columns[column]
         y = core[1] + COLUMN_H - (row + 1) * FENCE_H - row * FENCE_GAP
-        macros.append({"name": name, "x": round(x, 3), "y": round(y, 3), "orient": orient})
+        macros.append({"name": name, "master": FENCE_MACRO, "x": round(x, 3), "y": round(y, 3), "orient": orient})
 
     utilization_at_floorplan = (cells + summary["macro_area"]) / (core_w * core_h)
     engine_region = [west_fence + MACRO_W, core[1], east_fence, core[1] + COLUMN_H]
@@ -289,7 +298,7 @@ def top_plan(summary, slice_size, pin_span):
     slices = sorted(summary["macros"].get("ipe_slice", []), key=index_of)
     for position, name in enumerate(slices):
         x, y, orient = places[position]
-        macros.append({"name": name, "x": round(x, 3), "y": round(y, 3), "orient": orient})
+        macros.append({"name": name, "master": "ipe_slice", "x": round(x, 3), "y": round(y, 3), "orient": orient})
         edge_y = y + slice_h if orient == "R0" else y
         pins.append([name, round(x + pin_span[0], 3), round(x + pin_span[1], 3), round(edge_y, 3)])
 
@@ -304,7 +313,7 @@ def top_plan(summary, slice_size, pin_span):
     for position, name in enumerate(rob):
         x = west + ROB_TRACK_OFFSET + snap(60.0 + position * 14.0, ROB_STEP_GRID)
         y = snap(north_band_y + (die_h - north_band_y - 33.6) * 2 / 3, ROB_Y_GRID)
-        macros.append({"name": name, "x": round(x, 3), "y": round(y, 3), "orient": "R0"})
+        macros.append({"name": name, "master": ROB_MACRO, "x": round(x, 3), "y": round(y, 3), "orient": "R0"})
 
     channels = [
         [west + slice_w, south_row, east_col, north_band_y],
@@ -356,48 +365,132 @@ def cluster_grid(box, reach, even_rows=False):
         if best is None or columns * rows < best[0] * best[1]:
             best = (columns, rows)
     columns, rows = best
-    return [[round(box[0] + (i + 0.5) * width / columns, 3), round(box[1] + (j + 0.5) * height / rows, 3)]
+    return [[box[0] + (i + 0.5) * width / columns, box[1] + (j + 0.5) * height / rows]
             for j in range(rows) for i in range(columns)]
 
 
-def spare_plan(plan):
-    """Regions of a level's logic and the spare clusters' centres over them."""
+def macro_boxes(plan, sizes):
+    """Each macro's box grown by its halo and a clearance, with its pin edge."""
+    boxes = []
+    for macro in plan["macros"]:
+        width, height = sizes[macro["master"]]
+        grow = MACRO_HALO + SPARE_MACRO_CLEARANCE
+        # the kit's memories have their pins on the west edge, mirrored to the east by MY
+        pin_edge = "east" if macro["orient"] == "MY" else "west"
+        boxes.append(([macro["x"] - grow, macro["y"] - grow, macro["x"] + width + grow, macro["y"] + height + grow],
+                      pin_edge))
+    return boxes
+
+
+def clear_of_macros(centre, boxes):
+    """Move a centre off any macro to the nearest side away from the macro's pins."""
+    x, y = centre
+    for box, pin_edge in boxes:
+        if box[0] < x < box[2] and box[1] < y < box[3]:
+            sides = {"west": (box[0], y), "east": (box[2], y), "south": (x, box[1]), "north": (x, box[3])}
+            sides.pop(pin_edge)
+            x, y = min(sides.values(), key=lambda point: math.hypot(point[0] - x, point[1] - y))
+    return [x, y]
+
+
+def worst_reach(region, centres, boxes, step=1.0):
+    """Largest distance from a point of a region, off the macros, to its nearest centre."""
+    worst = 0.0
+    y = region[1] + step / 2
+    while y < region[3]:
+        x = region[0] + step / 2
+        while x < region[2]:
+            if not any(box[0] < x < box[2] and box[1] < y < box[3] for box, _ in boxes):
+                worst = max(worst, min(math.hypot(x - cx, y - cy) for cx, cy in centres))
+            x += step
+        y += step
+    return worst
+
+
+def spare_settings(mix_path):
+    """Flops of each cluster mix, from the insertion script, and the top's chain count."""
+    mix = Path(mix_path).read_text()
+    flops = {name: int(count) for name, count in re.findall(r"set ::ipe_spare_flops\((\w+)\) (\d+)", mix)}
+    package = (ROOT / "rtl" / "ipe_pkg.sv").read_text()
+    chains = re.search(r"localparam int TOP_CHAINS = (\d+);", package)
+    if not flops or not chains:
+        sys.exit("floorplan: no spare flop counts in spare_cells.tcl or no TOP_CHAINS in ipe_pkg.sv")
+    return flops, int(chains.group(1))
+
+
+def spare_plan(plan, sizes, mix_path):
+    """Regions of a level's logic and the spare clusters' centres and mixes over them."""
+    reach = SPARE_REACH[plan["level"]]
+    trunk_lines = []
     if plan["level"] == "ipe_slice":
         core = plan["core"]
         top_of_columns = core[1] + COLUMN_H
+        engine = plan["engine_region"]
         west_fence = min(m["x"] for m in plan["macros"] if m["orient"] == "MY" and m["x"] > core[0] + 1)
-        east_fence = plan["engine_region"][2]
         regions = {
             "west_bloom_channel": [core[0] + MACRO_W, core[1], west_fence, top_of_columns],
-            "engine_channel": plan["engine_region"],
-            "east_bloom_channel": [east_fence + MACRO_W, core[1], core[2] - MACRO_W, top_of_columns],
+            "engine_channel": engine,
+            "east_bloom_channel": [engine[2] + MACRO_W, core[1], core[2] - MACRO_W, top_of_columns],
             "north_strip": [core[0], top_of_columns, core[2], core[3]],
         }
+
+        # The 20 engines' control registers stand at the north end of the engine channel
+        # and under the strip above it, where a fix in the engine must be made 20 times
+        engine_band = [engine[0], core[1] + (1 - ENGINE_BAND_SHARE) * COLUMN_H, engine[2], core[3]]
+
+        def mix_of(region, x, y):
+            if engine_band[0] <= x <= engine_band[2] and engine_band[1] <= y <= engine_band[3]:
+                return "engine"
+            return "light" if "bloom" in region else "full"
     else:
         west = plan["west_band"][2]
+        north_y = plan["north_band"][1]
         regions = {
             "west_band": plan["west_band"],
             "south_band": [west, 0.0, plan["die"][2], plan["south_band"][3]],
-            "north_band": [west, plan["north_band"][1], plan["keepout"][0], plan["die"][3]],
+            "north_band": [west, north_y, plan["keepout"][0], plan["die"][3]],
         }
+        trunk_lines = [plan["south_band"][3] / 2, north_y + TRUNK_NORTH_OFFSET]
+
+        def mix_of(region, x, y):
+            return "light"
+
     # The slice's channels route most densely at mid-height, beside the gap between
     # the stacked fence banks, so their grids take an even number of rows to keep
     # every cluster off that level
-    reach = SPARE_REACH[plan["level"]]
+    boxes = macro_boxes(plan, sizes)
     clusters = []
+    worst = {}
     for name, box in regions.items():
-        even_rows = name.endswith("channel")
-        for centre in cluster_grid(box, SPARE_PLAN_SHARE * reach, even_rows):
-            clusters.append([name] + centre)
+        centres = cluster_grid(box, SPARE_PLAN_SHARE * reach, name.endswith("channel"))
+
+        # Keep the rows off the clock trunk's lines, then off the macros and their pins
+        for line in trunk_lines:
+            for centre in centres:
+                if abs(centre[1] - line) < SPARE_TRUNK_CLEARANCE:
+                    below, above = line - SPARE_TRUNK_CLEARANCE, line + SPARE_TRUNK_CLEARANCE
+                    centre[1] = below if below - box[1] > box[3] - above else above
+        centres = [clear_of_macros(centre, boxes) for centre in centres]
+        worst[name] = worst_reach(box, centres, boxes)
+        if worst[name] > SPARE_MOVED_SHARE * reach:
+            sys.exit(f"floorplan: the spare clusters of {name} leave a point {worst[name]:.1f} um "
+                     f"from a centre, over {SPARE_MOVED_SHARE:.0%} of the {reach} um reach")
+        clusters += [[name, round(x, 3), round(y, 3), mix_of(name, x, y)] for x, y in centres]
+
     plan["spare_reach"] = reach
     plan["spare_regions"] = {name: [round(v, 3) for v in box] for name, box in regions.items()}
+    plan["spare_worst_reach"] = {name: round(value, 2) for name, value in worst.items()}
     plan["spare_clusters"] = clusters
+
+    # Count the spare flops against the room in the top's chains
+    flops, top_chains = spare_settings(mix_path)
+    spare_flops = sum(flops[mix] for *_, mix in clusters)
+    plan["spare_flops"] = spare_flops
     if plan["level"] == "ipe_top":
-        room = TOP_CHAINS * SCAN_CHAIN_LENGTH - plan["scan_flops"] - plan["flops_to_swap"]
+        room = top_chains * SCAN_CHAIN_LENGTH - plan["scan_flops"] - plan["flops_to_swap"]
         plan["spare_flop_room"] = room
-        if len(clusters) > room:
-            sys.exit(f"floorplan: {len(clusters)} spare clusters with a flop each, but the top's chains "
-                     f"have room for {room}")
+        if spare_flops > room:
+            sys.exit(f"floorplan: {spare_flops} spare flops, but the top's {top_chains} chains have room for {room}")
 
 
 def write_tcl(plan, path):
@@ -413,7 +506,7 @@ def write_tcl(plan, path):
         if "channels" in plan:
             boxes = " ".join("{" + " ".join(str(v) for v in box) + "}" for box in plan["channels"])
             out.write(f"set fp_channels {{{boxes}}}\n")
-        clusters = " ".join(f"{{{name} {x} {y}}}" for name, x, y in plan["spare_clusters"])
+        clusters = " ".join(f"{{{name} {x} {y} {mix}}}" for name, x, y, mix in plan["spare_clusters"])
         out.write(f"set fp_spare_clusters {{{clusters}}}\n")
         out.write("set fp_macros {\n")
         for macro in plan["macros"]:
@@ -434,6 +527,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, default=0.62)
     parser.add_argument("--out", required=True, help="stem of the .json, .tcl and .mk outputs")
+    parser.add_argument("--spare-mix", default=str(ROOT / "flow" / "scripts" / "spare_cells.tcl"),
+                        help="script that gives the flops of each spare cluster mix")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -458,8 +553,10 @@ def main():
         if len(plan["macros"]) != 6:
             sys.exit(f"floorplan: expected 4 slices and 2 reorder banks, found {len(plan['macros'])} macros")
 
-    spare_plan(plan)
-    print(f"floorplan: {len(plan['spare_clusters'])} spare clusters within {plan['spare_reach']:.0f} um of the logic")
+    spare_plan(plan, sizes, args.spare_mix)
+    print(f"floorplan: {len(plan['spare_clusters'])} spare clusters with {plan['spare_flops']} flops, every point of "
+          f"the logic within {max(plan['spare_worst_reach'].values()):.1f} um of a centre "
+          f"(reach {plan['spare_reach']:.0f} um)")
     for note in plan["notes"]:
         print(f"floorplan: note: {note}")
     print(f"floorplan: die {plan['die'][2]:.2f} x {plan['die'][3]:.2f} um, "

@@ -1,18 +1,23 @@
-# Spare cells for metal-only changes: the mix of each cluster and the procedures
-# that insert, place and keep them
-#
-# Each cluster of the floorplan's grid (fp_spare_clusters) holds the level's mix
-# of spare gates, one spare scan flop and tie cells. The flop comes before the
-# scan chains are stitched, placed and fixed, with D on a tie cell, its clock on
-# the level's core clock net and its scan enable on scan_en, so that the stitch
-# takes it into a chain. The gates come after global placement, placed and fixed
-# around the flop. Every gate input is on a tie cell, every gate output is left
-# open, and gates, tie cells and tie nets are kept from repair, resizing and
-# buffering. The flop is kept too, except while the clock tree is built, which
-# refuses a kept sink.
+# Spare cells for metal-only changes
 
-# Gates of each level's cluster: name, master and count
-set ::ipe_spare_gates(ipe_slice) {
+# Gates of each cluster mix: name, master and count. Every mix holds every kind.
+# The light mix serves the top and the slice's Bloom channels, the engine mix the
+# band of the slice's 20 engines, where a fix must be made once for each engine.
+set ::ipe_spare_gates(light) {
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 1
+  nand2 NAND2x1_ASAP7_75t_L 1
+  nor2 NOR2x1_ASAP7_75t_L 1
+  and2 AND2x2_ASAP7_75t_L 1
+  or2 OR2x2_ASAP7_75t_L 1
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  xnor2 XNOR2x1_ASAP7_75t_L 1
+}
+set ::ipe_spare_gates(full) {
   inv INVx2_ASAP7_75t_L 2
   buf BUFx2_ASAP7_75t_L 2
   nand2 NAND2x1_ASAP7_75t_L 2
@@ -27,33 +32,35 @@ set ::ipe_spare_gates(ipe_slice) {
   xor2 XOR2x1_ASAP7_75t_L 1
   xnor2 XNOR2x1_ASAP7_75t_L 1
 }
-set ::ipe_spare_gates(ipe_top) {
-  inv INVx2_ASAP7_75t_L 1
-  buf BUFx2_ASAP7_75t_L 1
-  nand2 NAND2x1_ASAP7_75t_L 1
-  nor2 NOR2x1_ASAP7_75t_L 1
-  and2 AND2x2_ASAP7_75t_L 1
-  or2 OR2x2_ASAP7_75t_L 1
-  aoi21 AOI21x1_ASAP7_75t_L 1
-  oai21 OAI21x1_ASAP7_75t_L 1
-  aoi22 AOI22x1_ASAP7_75t_L 1
-  oai22 OAI22x1_ASAP7_75t_L 1
-  xor2 XOR2x1_ASAP7_75t_L 1
-  xnor2 XNOR2x1_ASAP7_75t_L 1
+set ::ipe_spare_gates(engine) {
+  inv INVx2_ASAP7_75t_L 4
+  buf BUFx2_ASAP7_75t_L 3
+  nand2 NAND2x1_ASAP7_75t_L 3
+  nor2 NOR2x1_ASAP7_75t_L 3
+  and2 AND2x2_ASAP7_75t_L 3
+  or2 OR2x2_ASAP7_75t_L 3
+  aoi21 AOI21x1_ASAP7_75t_L 3
+  oai21 OAI21x1_ASAP7_75t_L 3
+  aoi22 AOI22x1_ASAP7_75t_L 3
+  oai22 OAI22x1_ASAP7_75t_L 3
+  aoi211 AOI211x1_ASAP7_75t_L 3
+  xor2 XOR2x1_ASAP7_75t_L 3
+  xnor2 XNOR2x1_ASAP7_75t_L 3
 }
-# Tie cells of each cluster; the flop's D takes the first
-set ::ipe_spare_ties(ipe_slice) 2
-set ::ipe_spare_ties(ipe_top) 1
-set ::ipe_spare_flop_master SDFHx1_ASAP7_75t_R
+
+# Scan flops and tie cells of each mix; every flop's D takes the first tie cell
+set ::ipe_spare_flops(light) 1
+set ::ipe_spare_flops(full) 1
+set ::ipe_spare_flops(engine) 3
+set ::ipe_spare_ties(light) 1
+set ::ipe_spare_ties(full) 2
+set ::ipe_spare_ties(engine) 3
+set ::ipe_spare_flop_master SDFHx1_ASAP7_75t_L
 set ::ipe_spare_tie_master TIELOx1_ASAP7_75t_L
 
 # Search window around a cluster centre: rows each way, and um along a row
 set ::ipe_spare_rows 12
 set ::ipe_spare_span 12.0
-
-proc ipe_spare_level { } {
-  return [[ord::get_db_block] getName]
-}
 
 proc ipe_spare_clusters { } {
   source $::env(IPE_FLOORPLAN)
@@ -217,12 +224,13 @@ proc ipe_spare_tie { cluster index cx cy } {
 }
 
 proc ipe_spare_centre { entry } {
-  lassign $entry region x y
+  lassign $entry region x y mix
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]]
 }
 
-# Before the chains are stitched: one flop and its tie cell in each cluster
+# Before the chains are stitched: the flops and first tie cell of each cluster.
+# The first flop is spare_cNN_flop, any further ones spare_cNN_flop_1 and on.
 proc ipe_spare_insert_flops { } {
   set block [ord::get_db_block]
   set clock [ipe_spare_clock_net]
@@ -233,31 +241,37 @@ proc ipe_spare_insert_flops { } {
   ipe_spare_rows_init
   set master [ipe_spare_master $::ipe_spare_flop_master]
   set index 0
+  set flops 0
   foreach entry [ipe_spare_clusters] {
+    set mix [lindex $entry 3]
     lassign [ipe_spare_centre $entry] cx cy
-    set flop [odb::dbInst_create $block $master "[ipe_spare_name $index]_flop"]
-    ipe_spare_place $flop $cx $cy
+    set name [ipe_spare_name $index]
     set tie_net [ipe_spare_tie $index 0 $cx $cy]
-    [$flop findITerm D] connect $tie_net
-    [$flop findITerm CLK] connect $clock
-    [$flop findITerm SE] connect $enable
+    for { set n 0 } { $n < $::ipe_spare_flops($mix) } { incr n } {
+      set flop [odb::dbInst_create $block $master [expr { $n == 0 ? "${name}_flop" : "${name}_flop_$n" }]]
+      ipe_spare_place $flop $cx $cy
+      [$flop findITerm D] connect $tie_net
+      [$flop findITerm CLK] connect $clock
+      [$flop findITerm SE] connect $enable
+      incr flops
+    }
     $tie_net setDoNotTouch 1
     incr index
   }
-  puts "spare cells: $index flops on [$clock getName], fixed before the stitch"
+  puts "spare cells: $flops flops in $index clusters on [$clock getName], fixed before the stitch"
 }
 
 # After global placement: the gates and further tie cells of each cluster,
 # packed around its flop. Inputs go to the cluster's tie nets in turn.
 proc ipe_spare_insert_gates { } {
   set block [ord::get_db_block]
-  set level [ipe_spare_level]
   ipe_spare_rows_init
   set index 0
   set gates 0
   set ties 0
   foreach entry [ipe_spare_clusters] {
     set name [ipe_spare_name $index]
+    set mix [lindex $entry 3]
     set flop [$block findInst "${name}_flop"]
     set tie0 [$block findInst "${name}_tie0"]
     if { $flop == "NULL" || $tie0 == "NULL" } {
@@ -266,12 +280,12 @@ proc ipe_spare_insert_gates { } {
     lassign [ipe_spare_centre $entry] cx cy
     set tie_nets [list [[$tie0 findITerm L] getNet]]
     [lindex $tie_nets 0] setDoNotTouch 0
-    for { set t 1 } { $t < $::ipe_spare_ties($level) } { incr t } {
+    for { set t 1 } { $t < $::ipe_spare_ties($mix) } { incr t } {
       lappend tie_nets [ipe_spare_tie $index $t $cx $cy]
       incr ties
     }
     set next 0
-    foreach { kind master_name count } $::ipe_spare_gates($level) {
+    foreach { kind master_name count } $::ipe_spare_gates($mix) {
       set master [ipe_spare_master $master_name]
       for { set n 0 } { $n < $count } { incr n } {
         set gate [odb::dbInst_create $block $master "${name}_${kind}_$n"]
@@ -296,11 +310,12 @@ proc ipe_spare_insert_gates { } {
   puts "spare cells: $gates gates and [expr { $index + $ties }] tie cells in $index clusters, fixed"
 }
 
-# Keep the spare flops from repair, or free them for the clock tree builder
+# Keep the spare flops from repair, or free them while the clock tree is built,
+# because the tree builder refuses a kept sink
 proc ipe_spare_keep_flops { keep } {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match spare_c*_flop [$inst getName]] } {
+    if { [regexp {^spare_c\d+_flop(_\d+)?$} [$inst getName]] } {
       $inst setDoNotTouch $keep
       incr count
     }
