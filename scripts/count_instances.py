@@ -11,11 +11,13 @@ import netlist
 MACROS = ("fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64")
 CELL = re.compile(r"^\w+_ASAP7_75t_(L|R|SL)$")
 FILL = re.compile(r"^(FILLER|DECAP)")
+SPARE = re.compile(r"^spare_c\d+_")
 
 
 def count(path, block):
     cells = 0
     fill = 0
+    spares = 0
     macros = {name: 0 for name in MACROS}
     blocks = 0
     unknown = []
@@ -29,9 +31,34 @@ def count(path, block):
                 unknown.append(instance)
             elif FILL.match(instance.cell):
                 fill += 1
+            elif SPARE.match(instance.name):
+                spares += 1
             else:
                 cells += 1
-    return cells, fill, macros, blocks, unknown
+    return cells, fill, macros, blocks, unknown, spares
+
+
+def placed(path):
+    """Placed instances of a final DEF without fill, and the spares among them."""
+    instances = 0
+    spares = 0
+    in_components = False
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("COMPONENTS"):
+            in_components = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            return instances, spares
+        if not in_components or not line.lstrip().startswith("- "):
+            continue
+        words = line.split()
+        if len(words) < 3:
+            raise netlist.NetlistError(f"{path}: unparsed component line: {line.strip()}")
+        if FILL.match(words[2]):
+            continue
+        instances += 1
+        spares += bool(SPARE.match(words[1]))
+    raise netlist.NetlistError(f"{path}: no end of COMPONENTS")
 
 
 def main():
@@ -40,6 +67,8 @@ def main():
     parser.add_argument("--slice", type=Path, required=True, help="slice netlist")
     parser.add_argument("--block", default="ipe_slice", help="slice module name")
     parser.add_argument("--plan", type=int, default=290000, help="planned placed instances")
+    parser.add_argument("--top-def", type=Path, help="top's final DEF, for its placed instances")
+    parser.add_argument("--slice-def", type=Path, help="slice's final DEF, for its placed instances")
     parser.add_argument("--macros", type=int, default=50, help="required macro count")
     arguments = parser.parse_args()
 
@@ -53,17 +82,17 @@ def main():
             levels[level] = count(path, arguments.block)
         except netlist.NetlistError as error:
             sys.exit(f"count_instances: FAIL, {error}")
-        cells, fill, macros, blocks, unknown = levels[level]
+        cells, fill, macros, blocks, unknown, spares = levels[level]
         for instance in unknown[:10]:
             print(f"count_instances: {path}: {instance.name} is {instance.cell}, neither a cell nor a macro")
         if unknown:
             sys.exit(f"count_instances: FAIL, {len(unknown)} instances of {path} not classified")
         macro_text = ", ".join(f"{number} {name}" for name, number in macros.items())
-        print(f"count_instances: {level}: {cells} standard cells ({fill} fill left out), {macro_text}, "
-              f"{blocks} {arguments.block}")
+        print(f"count_instances: {level}: {cells} standard cells and {spares} spare cells "
+              f"({fill} fill left out), {macro_text}, {blocks} {arguments.block}")
 
-    slice_cells, _, slice_macros, slice_blocks, _ = levels["slice"]
-    top_cells, _, top_macros, slices, _ = levels["top"]
+    slice_cells, _, slice_macros, slice_blocks, _, slice_spares = levels["slice"]
+    top_cells, _, top_macros, slices, _, top_spares = levels["top"]
     if slice_blocks:
         sys.exit(f"count_instances: FAIL, the slice netlist holds {slice_blocks} {arguments.block}")
 
@@ -72,10 +101,29 @@ def main():
     top_total = top_cells + sum(top_macros.values())
     total = top_total + slices * slice_total
     macros = sum(top_macros.values()) + slices * sum(slice_macros.values())
+    spares = top_spares + slices * slice_spares
     ratio = total / arguments.plan
-    print(f"count_instances: slice {slice_total} instances, top {top_total} instances, {slices} slices")
-    print(f"count_instances: design {total} instances, {ratio:.3f} of the planned {arguments.plan}")
+    print(f"count_instances: slice {slice_total} instances, top {top_total} instances, {slices} slices, "
+          f"without spares")
+    print(f"count_instances: design {total} instances without spares, {ratio:.3f} of the planned {arguments.plan}")
+    print(f"count_instances: design {total + spares} instances with {spares} spares")
     print(f"count_instances: design {macros} macros, {arguments.macros} required")
+
+    # placed instances, taps included, from the final layouts
+    if arguments.top_def and arguments.slice_def:
+        try:
+            top_placed, top_placed_spares = placed(arguments.top_def)
+            slice_placed, slice_placed_spares = placed(arguments.slice_def)
+        except (OSError, netlist.NetlistError) as error:
+            sys.exit(f"count_instances: FAIL, {error}")
+        # the top's DEF holds each slice as one instance
+        with_spares = top_placed - slices + slices * slice_placed
+        spares_placed = top_placed_spares + slices * slice_placed_spares
+        without = with_spares - spares_placed
+        print(f"count_instances: placed without fill, slice {slice_placed} ({slice_placed_spares} spares), "
+              f"top {top_placed - slices} ({top_placed_spares} spares) besides its slices")
+        print(f"count_instances: placed {with_spares} with spares, {without} without, "
+              f"{without / arguments.plan:.3f} of the planned {arguments.plan}")
 
     if macros != arguments.macros:
         print(f"count_instances: FAIL, {macros} macros where {arguments.macros} are required")
