@@ -17,7 +17,8 @@ check-vt:
 	python3 $(CHECKS_ROOT)/scripts/check_vt_mix.py $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)
 
 count-instances:
-	python3 $(CHECKS_ROOT)/scripts/count_instances.py --top $(CHECK_TOP_NETLIST) --slice $(CHECK_SLICE_NETLIST)
+	python3 $(CHECKS_ROOT)/scripts/count_instances.py --top $(CHECK_TOP_NETLIST) --slice $(CHECK_SLICE_NETLIST) \
+	  --top-def $(TOP_RESULTS)/6_final.def --slice-def $(SLICE_RESULTS)/6_final.def
 
 xprop: xprop-rtl xprop-netlist
 

@@ -34,9 +34,11 @@ define pnr_make
 	mkdir -p $(2)/results/asap7/$(1)/base $(2)/logs/asap7/$(1)/base
 	@# The flow is told that the netlist is old (-o below), and it never reads the
 	@# hooks' or floorplan's content, so it would keep a database made from earlier
-	@# inputs: drop every stage when the content of any of them changes
-	@cat $(3) $(4) $(2)/floorplan.tcl $(PNR_ROOT)/flow/$(1)/config.mk $(PNR_ROOT)/flow/scripts/*.tcl $(6) \
-	  | sha256sum > $(2)/inputs.sha256.new
+	@# inputs: drop every stage when the content of any of them changes. The hooks
+	@# are those that the level's settings name and the scripts that they source.
+	@hooks=$$(sed -n 's|.*(IPE_SCRIPTS)/\([A-Za-z0-9_]*\.tcl\).*|$(PNR_ROOT)/flow/scripts/\1|p' $(PNR_ROOT)/flow/$(1)/config.mk); \
+	  hooks="$$hooks $$(grep -ho 'IPE_SCRIPTS_DIR) [A-Za-z0-9_]*\.tcl' $$hooks | sed 's|.* |$(PNR_ROOT)/flow/scripts/|')"; \
+	  cat $(3) $(4) $(2)/floorplan.tcl $(PNR_ROOT)/flow/$(1)/config.mk $$hooks $(6) | sha256sum > $(2)/inputs.sha256.new
 	@cmp -s $(2)/inputs.sha256.new $(2)/results/asap7/$(1)/base/inputs.sha256 || \
 	  { echo "pnr: $(1) inputs changed, dropping the earlier stages"; \
 	    rm -f $(2)/results/asap7/$(1)/base/[1-6]_*.odb $(2)/results/asap7/$(1)/base/[1-6]_*.sdc; }
