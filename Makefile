@@ -9,6 +9,8 @@ SIGNOFF_OUT ?= build/signoff_runs
 include tools/synth.mk
 include tools/pnr.mk
 include tools/checks.mk
+include flow/spares.mk
+include flow/spare_eco.mk
 include tools/flat_timing.mk
 include flow/check.mk
 include model/model.mk
@@ -18,7 +20,7 @@ include tools/views.mk
 .PHONY: help layouts bench bench-slice bench-top early early-slice early-top ci signoff signoff-slice signoff-top
 
 help:
-	@echo "targets: libs synth-slice synth-top place-slice place-top route-slice bench early model ci signoff views"
+	@echo "targets: libs synth-slice synth-top place-slice place-top route-slice bench early model ci signoff views spare-eco-trial"
 
 # function checks of the sign-off command, one output folder a level
 bench: bench-slice bench-top
@@ -48,17 +50,19 @@ layouts:
 # every landing: models, function, synthesis, layout, early sign-off, equivalence
 ci:
 	$(MAKE) model-test
-	$(MAKE) libs test-check-cells test-check-flow
+	$(MAKE) libs test-check-cells test-check-flow test-check-spares
 	$(MAKE) bench
 	$(MAKE) layouts
 	$(MAKE) test-project-checks
 	$(MAKE) check-floorplan-bad check-floorplan-slice check-floorplan-top
+	$(MAKE) check-spares
 	$(MAKE) check-flow
 	$(MAKE) early
 	$(MAKE) equiv-final
 	@echo "ci: all steps passed"
 
-# rebuild both levels, sign each off whole, then the project's own checks
+# rebuild both levels, sign each off whole, then the project's own checks, the
+# floorplan check and the spare check
 signoff:
 	$(MAKE) layouts
 	$(MAKE) equiv-final
@@ -67,6 +71,8 @@ signoff:
 	$(MAKE) project-checks CHECK_SLICE_NETLIST=build/pnr/ipe_slice/final_netlist.v CHECK_TOP_NETLIST=build/pnr/ipe_top/final_netlist.v
 	$(MAKE) flat-timing
 	$(MAKE) clock-tree-report
+	$(MAKE) check-floorplan-slice check-floorplan-top
+	$(MAKE) check-spares spare-power
 
 # whole runs write to build/signoff, where the top finds the slice's verdict
 signoff-slice:
