@@ -203,12 +203,21 @@ gds-top: $(TOP_WORK)/floorplan.mk
 # Timing ECO of the routed and filled top in both modes, run by laypnr. The result
 # replaces 5_route.odb with the ECO's own time, so that the finish stage starts from it
 # and a later call finds nothing to do.
-TOP_ECO_SETUP_MARGIN ?= 15
+TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_HOLD_MARGIN ?= 5
 
 eco-top: $(TOP_RESULTS)/5_4_eco.odb
 
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(PNR_ROOT)/tools/top_eco.tcl
+# Note the margins in a file that changes only with them, so that new margins redo the ECO
+$(TOP_WORK)/eco_margins.txt: FORCE
+	@mkdir -p $(TOP_WORK)
+	@echo "setup $(TOP_ECO_SETUP_MARGIN) hold $(TOP_ECO_HOLD_MARGIN)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(PNR_ROOT)/tools/top_eco.tcl $(TOP_WORK)/eco_margins.txt
 	ECO_IN=$< ECO_OUT=$@.tmp ECO_SPEF=$(TOP_WORK)/eco.spef PLATFORM_DIR=$(PNR_PLATFORM) \
 	  FUNC_SDC=$(PNR_ROOT)/constraints/ipe_top_func.sdc SHIFT_SDC=$(PNR_ROOT)/constraints/ipe_top_shift.sdc \
 	  SLOW_LIBS="$(SLOW_CELL_LIBS) $(TOP_RAMS) $(SLICE_RESULTS)/ipe_slice_slow.lib" \
