@@ -734,10 +734,11 @@ every spare flop is on the core clock, and a fix inside the ``axi_clk`` domain
 Hold buffers for a change come from the cluster's own buffers.
 
 While unused, a spare flop still toggles its clock pin and loads its leaf of
-the clock tree. At TT, 0.7 V and 1.4 GHz, with D and QN constant, its internal
-clock power and the switching of its clock pin's load come to about 1.9 uW (run
-record of release 2.0), plus its share of the leaf wire. The slice's 57 spare
-flops take about 0.11 mW of its 103 mW, and the whole block's about 0.5 mW.
+the clock tree. At TT, 0.7 V and 1.4 GHz, with every other pin held, its
+internal power, the switching of its clock pin and its share of the leaf's wire
+come to 2.55 uW a flop in the slice and 1.59 uW at the top (``make
+spare-power``). The slice's 57 spare flops take 0.15 mW of its 103 mW, the
+top's 53 take 0.08 mW, and the whole block's about 0.66 mW.
 
 The spares add 57 flops to the slice's 9,155 registers, and its 12 chains then
 hold 767 or 768 flops each. The top's 8 chains, which the package fixes, can

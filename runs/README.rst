@@ -589,6 +589,51 @@ something.
      - 12
      - 0
      - 380.11 x 494.10
+   * - slice 12
+     - 40,636
+     - GDS, first spare clusters (39)
+     - +21.3
+     - 0
+     - +11.6
+     - 67
+     - 0
+     - 152.064 x 191.268
+   * - slice 13
+     - 40,636
+     - GDS, 43 clusters of one mix
+     - +27.6
+     - 0
+     - +10.7
+     - 97
+     - 0
+     - 152.064 x 191.268
+   * - slice 14
+     - 40,636
+     - GDS and views, release 2.0
+     - +20.4
+     - 0
+     - +7.8
+     - 98
+     - 0
+     - 152.064 x 191.268
+   * - top 61
+     - 29,814
+     - GDS, 53 clusters before the plan review
+     - +17.4
+     - 0
+     - +10.6
+     - 4
+     - 0
+     - 380.11 x 494.10
+   * - top 62
+     - 29,814
+     - GDS, release 2.0
+     - +7.7
+     - 0
+     - +4.7
+     - 4
+     - 0
+     - 380.11 x 494.10
 
 Slice utilization at the floorplan is 62.0% to 62.1% in every slice run. The
 top's utilization, with the slices counted as macros, is 80% up to run 8 and
@@ -617,6 +662,11 @@ Top 60 ECO 1 is the first functional ECO (release 1.1) on the routed top 60,
 not a new layout. Its netlist count is that of the patched RTL's synthesis,
 and its overflow that of the incremental global route of the changed nets
 (``top_eco1.rst``).
+Slices 12 to 14 and tops 61 and 62 carry the spare cells of release 2.0
+(``spares_layout.rst``). Slice 12 and top 61 are read from the flow's own
+report at routing, since the sign-off command did not run on them, and so is
+slice 12's hold. Slice 13 and 14 and top 62 are the sign-off command's, top 62
+after its timing ECO at a 20 ps margin.
 
 Records
 -------
@@ -664,3 +714,8 @@ Records
   after.
 * ``release_1_1.rst``: the release run of release 1.1, ``make signoff`` at all
   three configurations from a clean clone, with the release bars on the ECO.
+* ``spares_layout.rst``: the spare cells of release 2.0 in both levels, the grid
+  and mixes that the plan review changed, and the top's timing ECO margin.
+* ``spare_eco_trial.rst``: a metal-only change on the spares of each routed
+  level, held to its start by the frozen check.
+* ``release_2_0.rst``: release 2.0 against release 1.0, and its release runs.
