@@ -137,6 +137,40 @@ foreach path [hold_paths $hold_margin] {
   }
 }
 puts "eco: $padded delay cells at hold ends"
+
+# Space out every net that the repair left spanning the die between the bands,
+# over the channel between the slices, where no repeater can stand. Such a net
+# of 400 um reached its load at the slew limit. A wider wire only added to its
+# capacitance, so the rule doubles the spacing on M7 alone to cut the coupling.
+create_ndr -name span_m7 -spacing {M7 0.128}
+set rule [[ord::get_db_block] findNonDefaultRule span_m7]
+set span_limit [expr { 200 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+set widened 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { [llength $xs] < 2 } {
+    continue
+  }
+  set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $span < $span_limit } {
+    continue
+  }
+  $net setNonDefaultRule $rule
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr widened
+}
+puts "eco: $widened nets over 200 um given double M7 spacing"
 detailed_placement
 global_route -end_incremental
 detailed_route -droute_time_limit 1800
