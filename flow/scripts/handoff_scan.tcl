@@ -39,7 +39,8 @@ foreach clock [all_clocks] {
   }
 }
 
-# Find the chain elements that a net reaches through buffers and inverters
+# Find the chain elements that a net reaches through buffers and inverters. The
+# top's chain ports reach the far slices through up to 17 repair and hold buffers.
 proc chain_loads {net} {
   set found {}
   set pending [list [list $net 0 0]]
@@ -47,7 +48,7 @@ proc chain_loads {net} {
   while { [llength $pending] } {
     lassign [lindex $pending end] net inverted depth
     set pending [lrange $pending 0 end-1]
-    if { $net eq "NULL" || [dict exists $seen [$net getName]] || $depth > 16 } {
+    if { $net eq "NULL" || [dict exists $seen [$net getName]] || $depth > 64 } {
       continue
     }
     dict set seen [$net getName] 1
