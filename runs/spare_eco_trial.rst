@@ -2,13 +2,12 @@ Spare cell ECO trial
 ====================
 
 This run tried the metal-only ECO stage on both routed levels of release 2.0
-on 2026-12-26. The slice trial ran at 08:45 UTC from commit 327e6c7 with
-uncommitted spare-cell work in the tree. The top trial ran at 08:57 from
-commit 4b2243a, after the spare mixes had been committed (65768b4), with
-other spare-cell files still uncommitted. Each level had one spare NAND2 and
-the spare flop of one cluster wired into scratch logic. The NAND2's inputs
-came off their tie net onto two register outputs, as new loads, and its
-output went onto a new net that replaced the tie at the flop's D. The logic
+(slice 14 and top 62) on 2026-12-26, at 10:40 UTC from commit fac4f0e with
+``make spare-eco-trial``. Its start DEFs are bit for bit those of the release
+run's clean clone of the same commit. Each level had one spare NAND2 and the
+spare flop of one cluster wired into scratch logic. The NAND2's inputs came
+off their tie net onto two register outputs, as new loads, and its output
+went onto a new net that replaced the tie at the flop's D. The logic
 has no purpose beyond the trial.
 
 The stage
@@ -66,13 +65,13 @@ number of touched nets at each level.
      - Top
    * - Start DEF (sha256, first 12)
      - ``daabc2ff252b``
-     - ``ceec51e9007d``
+     - ``e1a04ea28a0b``
    * - Trial DEF (sha256, first 12)
      - ``f853a4c1825f``
-     - ``a5ecbeaff358``
+     - ``98e598e3a04c``
    * - Cells in the database
      - 118,625
-     - 251,445
+     - 251,475
    * - Cluster used
      - c05
      - c12
@@ -86,14 +85,14 @@ number of touched nets at each level.
      - 0
      - 0
    * - Route time (global and detailed)
-     - 1.0 s
-     - 2.2 s
-   * - Stage time
      - 2.3 s
-     - 4.7 s
+     - 3.1 s
+   * - Stage time
+     - 5.6 s
+     - 5.6 s
    * - Frozen check
-     - PASS, 7 of 7 items, 64 s
-     - PASS, 7 of 7 items, 92 s
+     - PASS, 7 of 7 items, 104 s
+     - PASS, 7 of 7 items, 103 s
    * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
      - 0, 0, 0, 0
      - 0, 0, 0, 0
@@ -106,9 +105,9 @@ outputs ``g_engine[14].u_engine.read_data[71]`` and
 ``g_engine[8].u_engine.key[67]``), ``spare_c05_tie0_net`` and the new
 ``spare_trial_c05_nand``. The top's were ``_00597_`` and ``_00579_``
 (``u_run_bounds.bounds_q[577]`` and ``bounds_q[559]``),
-``spare_c12_tie0_net`` and ``spare_trial_c12_nand``. The top's target took
-1 minute 41 seconds, nearly all of it in the frozen check. The stage's report
-at the top:
+``spare_c12_tie0_net`` and ``spare_trial_c12_nand``. Each target took under
+two minutes, nearly all of it in the frozen check. The stage's report at the
+top:
 
 ::
 
@@ -117,19 +116,18 @@ at the top:
    spare eco: touched spare_c12_tie0_net                       edited  driver 1 loads  27 wire     4.46 um
    spare eco: touched spare_trial_c12_nand                     created driver 1 loads   1 wire     1.15 um
    spare eco: 0 untouched nets rerouted
-   spare eco: router violations 0, route 2.2 s
-   spare eco: 251445 cells, none added, removed, moved or resized
-   spare eco: 4 routing obstructions left out of the DEF
+   spare eco: router violations 0, route 3.1 s
+   spare eco: 251475 cells, none added, removed, moved or resized
 
 and the frozen check's verdict on the slice:
 
 ::
 
-   PASS  frozen       7 of 7 items passed, 64 s
+   PASS  frozen       7 of 7 items passed, 104 s
    SIGNOFF PARTIAL ipe_slice_spare_trial (not signed off): 1 passed; not run: ...
 
-Both levels were rebuilt by the flow while the trial ran, and the same edits
-had first been run on the builds before. That slice (start DEF
+The same edits had first been run on earlier builds of both levels, before the
+plan review's mixes and the top's final ECO. That slice (start DEF
 ``cce5bb5d2698``), whose clusters held two tie cells, gave 5 touched nets,
 both tie nets among them, and that top (``b1ffab717c6a``) gave 4. Both routed
 with no violation, rerouted no other net and passed the frozen check, with
@@ -169,7 +167,6 @@ equivalence check, gate-level simulation or scan shift was run, since the
 function is scratch by design. The spare flop's chain pins were not touched.
 Parasitics were not extracted.
 
-The top of the final trial was routed at 08:56 on the slice views written at
-08:52 from the slice that the slice trial used. The trial's net names come
+The trial's net names come
 from synthesis and hold only for this netlist. A real change must take its
 names from the netlist that it edits.
