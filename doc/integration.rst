@@ -569,8 +569,8 @@ Start-up
 Hold ``scan_mode`` and ``scan_en`` at 0, run both clocks, and hold both resets
 low for their minimum times. Once the block's ready signals rise you can read
 ``ID`` and ``CONFIG`` to confirm the block. ``ID`` reads 0x1FE0_0001 on
-release 1.0 (revision 1) and 0x1FE0_0002 on release 1.1 (revision 2), which
-refuses an oversized run count (see Setting the run bounds). Core reset sets
+release 1.0 (revision 1) and 0x1FE0_0002 on releases 1.1 and 2.0 (revision
+2), which refuses an oversized run count (see Setting the run bounds). Core reset sets
 each run's base and count to 0, so all runs are disabled until you write them.
 
 .. list-table:: Register map
@@ -868,7 +868,7 @@ near the run-bound logic and along the enables of its copy registers,
 removes 6, moves and resizes none and reroutes 419 nets
 (``runs/top_eco1.rst``).
 
-``make views`` writes the release 1.1 top's views into
+At release 1.1's commit (0e7f11a), ``make views`` writes its top's views into
 ``build/views/ipe_top_eco1`` beside release 1.0's, with the same files and
 checks, named ``ipe_top_eco1`` in place of ``ipe_top``. The cell inside is
 still ``ipe_top``. Take these views of the top for release 1.1:
@@ -900,6 +900,130 @@ power (464.35 mW) equal top 60's, because the worst paths and the supply
 current lie outside the change. Timed flat with four copies of slice 11, it
 gives +17.3 ps of setup at SS and +9.1 ps of hold at FF, and its ``core_clk``
 skew is 15.8, 16.9 and 19.9 ps at SS, TT and FF.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base of both levels, laid out again from the revision 2
+RTL, with spare cells for metal-only changes. Its function is release 1.1's: a
+``RUN`` write whose merged count is above 256 is refused with SLVERR, and
+``ID`` reads 0x1FE0_0002. Take every view of both levels anew, because every
+cell has a new place. The outlines, pins and pin order, macro places, bands,
+power grid and bumps are release 1.0's, so the slices stand at the same four
+places and the top's abstract has the same pins on the same tracks.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries clusters of spare gates, scan flops and tie cells, all
+placed and fixed, with every gate input on a tie cell of its cluster and every
+gate output open (the plan, section Spare cells). The pictures
+``doc/spares_slice.png`` and ``doc/spares_top.png`` show where they stand.
+
+.. list-table:: Spares of release 2.0
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Of which scan flops
+     - Reach
+   * - Slice (each of four)
+     - 43: 16 light in the Bloom channels, 20 full, 7 engine over the
+       engines' control band
+     - 962
+     - 57
+     - every standard cell within 14.7 um of a cluster centre (20 um asked)
+   * - Top
+     - 53 light, in the west, south and north bands
+     - 795
+     - 53
+     - every standard cell within 26.0 um (30 um asked)
+
+A spare is named ``spare_cNN_KIND_N`` (for example ``spare_c05_nand2_0``), its
+flops ``spare_cNN_flop`` and ``spare_cNN_flop_N``, and its tie cells
+``spare_cNN_tieN`` on the nets ``spare_cNN_tieN_net``. The spare flops are
+``SDFHx1`` scan flops on the level's core clock, with D on the first tie net
+and the scan enable on ``scan_en``. They sit in the scan chains like any
+register, so the chains are longer than release 1.0's. A spare flop has no
+reset and gives only QN, and the top's spare flops are on ``clk``'s tree only.
+
+A metal-only change is made with ``make spare-eco-trial``'s stage
+(``flow/scripts/spare_eco.tcl``) on the routed database. You write an edit
+file of ``net``, ``connect`` and ``disconnect`` lines (the run records, section
+Spare cell ECO trial), the stage reroutes only the nets it touches, and the
+sign-off command's frozen check with ``base_layers`` kept shows that no cell
+was added, removed, moved or resized, fill included, so the change needs new
+masks for metal and vias only. The trial on both levels is recorded in the
+run records, section Spare cell ECO trial. It ran no timing, so a real change
+must be timed and signed off whole.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table:: Release 2.0 against release 1.0
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+   * - Function and ``ID``
+     - revision 2, ``ID`` 0x1FE0_0002, as release 1.1
+   * - Outlines, pins, pin order, macro places, bands, power grid
+     - unchanged
+   * - Scan chains
+     - the same 56 ports; slice chains of 767 or 768 flops, top chains of 997,
+       with the spare flops in them; chain 7 of the top keeps its one lockup
+       latch
+   * - Placed instances without fill
+     - 55,400 a slice and 52,161 at the top besides its slices, of which 962
+       and 795 are spares
+   * - Views
+     - every view of both levels anew, from ``make views``
+
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were signed off in the release run of release 2.0 (the run
+records, section Release 2.0), from a clean clone of commit fac4f0e.
+
+.. list-table:: Release run of release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Slice, slice 14
+     - Top, top 62
+   * - Verdict
+     -
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup at SS
+     - 0
+     - +20.4 ps
+     - +7.6 ps
+   * - Hold, worst of SS and FF, both modes
+     - 0
+     - +7.8 ps
+     - +4.7 ps
+   * - Static IR drop, worst rail
+     - 1.0% slice, 2.0% top, 3.0% both
+     - 0.43% (3.0 mV)
+     - 1.86% on ``VDD`` (13.0 mV), 1.47% on ``VSS``
+   * - Power, functional mode, sustained workload
+     -
+     - 103.26 mW
+     - 466.62 mW for the block
+   * - DRC and LVS
+     -
+     - passed
+     - passed
+
+Timed flat through the netlists of four copies of slice 14, top 62 gives
++8.4 ps of setup at SS and +9.5 ps of hold at FF. Its ``core_clk`` skew is
+25.1, 19.1 and 22.4 ps at SS, TT and FF, and its mean insertion 477.2 ps at
+SS. The block's worst static drop is at most 0.43% + 1.86% = 2.29% of the
+supply. Where the sections above give a figure of release 1.0 (the closing
+run, the scan chains, the insertion delay), release 2.0's is the one here.
 
 Not delivered
 -------------

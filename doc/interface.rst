@@ -266,7 +266,7 @@ core or any slice is in reset.
      - ``ID``
      - read
      - 0x1FE0_0001 in revision 1 (release 1.0), 0x1FE0_0002 in revision 2
-       (release 1.1)
+       (releases 1.1 and 2.0)
    * - 0x004
      - ``CONFIG``
      - read

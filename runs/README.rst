@@ -628,7 +628,7 @@ something.
    * - top 62
      - 29,814
      - GDS, release 2.0
-     - +7.7
+     - +7.6
      - 0
      - +4.7
      - 4

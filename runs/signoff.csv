@@ -26,7 +26,7 @@ ipe_top,hold_slack_ns,0.004726
 ipe_top,max_delays_ns,0.714
 ipe_top,period_ns,0.714
 ipe_top,power_mw,466.616
-ipe_top,setup_slack_ns,0.007695
+ipe_top,setup_slack_ns,0.007649
 ipe_top,synth_cells,29814
 ipe_top,timed_endpoints,34616
-ipe_top,wire_length_um,872169.36
+ipe_top,wire_length_um,872167.937

@@ -99,7 +99,14 @@ At 20 ps it ends at +13.1 ps, and the slack check gives:
      - +7.7 ps
      - +4.7 ps (shift), +7.3 ps (func)
 
-The 20 ps margin is now the flow's default. The top's setup slack at SS is
+The 20 ps margin is now the flow's default. The sign-off's electrical check
+then found one pin over the slew limit: the repair had left a 401 um M7 net
+from the north band down the channel between the slice columns to the south
+band (a BUFx24 driving a BUFx5), where no repeater can stand, and its load saw
+320.4 ps at SS against 320 ps. The wide M7 rule made it worse (341 ps), since
+the wider wire added capacitance. Doubled M7 spacing, which the ECO now gives
+every net that spans over 200 um, cuts the coupling and brings it to
+303.8 ps, with setup at +7.6 ps and hold at +4.7 ps. The top's setup slack at SS is
 thinner than release 1.0's +18.8 ps, and the worst path is still the one into
 reorder bank 0, whose timing views are typical only.
 
