@@ -956,7 +956,9 @@ sign-off command's frozen check with ``base_layers`` kept shows that no cell
 was added, removed, moved or resized, fill included, so the change needs new
 masks for metal and vias only. The trial on both levels is recorded in the
 run records, section Spare cell ECO trial. It ran no timing, so a real change
-must be timed and signed off whole.
+must be timed and signed off whole. Set a change's frozen targets from its own
+size (cells touched and nets rerouted), knowing that the frozen figures leave
+fill out.
 
 What changes
 ~~~~~~~~~~~~
