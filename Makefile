@@ -16,6 +16,7 @@ include flow/check.mk
 include model/model.mk
 include tools/report.mk
 include tools/views.mk
+include eco/eco.mk
 
 .PHONY: help layouts bench bench-slice bench-top early early-slice early-top ci signoff signoff-slice signoff-top
 

@@ -131,7 +131,11 @@ You may hold ``result_ready`` low for any time, and no result is lost. Once
    * - 28
      - nopage
      - 1 when the key is below the first fence of the selected run
-   * - 31:29
+   * - 29
+     - older
+     - Revision 3: 1 when any bit of ``mask`` above bit ``run`` is 1.
+       Revisions 1 and 2: reserved, 0
+   * - 31:30
      - reserved
      - 0
    * - 39:32
@@ -152,6 +156,14 @@ You may hold ``result_ready`` low for any time, and no result is lost. Once
 ``nopage`` is 1, firmware continues with the next set bit of ``mask`` above
 ``run``, because an older run may still hold the key. The functions behind
 these fields are defined in the plan, section Function.
+
+In revision 3, ``older`` tells you whether such a bit exists. It is 1 exactly
+when a run older than the selected one also has a non-zero count and a positive
+Bloom block, and it is 0 whenever ``hit`` is 0, since ``mask`` is then 0. It
+is 0 for run 7, which has no older run. With ``hit`` 1, ``nopage`` 1 and
+``older`` 0, no older run remains to be searched. ``older`` comes from the
+same lookup as the other fields of the word and leaves with them. Read ``ID``
+to learn whether bit 29 carries ``older`` (revision 3) or is reserved.
 
 Fill port
 ---------
@@ -266,7 +278,7 @@ core or any slice is in reset.
      - ``ID``
      - read
      - 0x1FE0_0001 in revision 1 (release 1.0), 0x1FE0_0002 in revision 2
-       (releases 1.1 and 2.0)
+       (releases 1.1 and 2.0), 0x1FE0_0003 in revision 3 (release 2.1)
    * - 0x004
      - ``CONFIG``
      - read
@@ -297,7 +309,7 @@ the two revisions treat one above 256 differently:
    * - 1 (0x1FE0_0001)
      - OKAY
      - The count is stored as 256, with the merged base.
-   * - 2 (0x1FE0_0002)
+   * - 2 (0x1FE0_0002) and 3 (0x1FE0_0003)
      - SLVERR
      - None. Base and count keep their values, in the top and in the slice,
        and no lookup sees the write.
@@ -305,7 +317,7 @@ the two revisions treat one above 256 differently:
 A merged count of 256 or less is written and answered OKAY in both
 revisions. For example, a write of strobe 0b1000 with ``s_axi_wdata[24]`` set
 takes a stored count of 0 to 256 and is accepted, but takes a stored count of
-1 to 257, which revision 2 refuses. Read ``ID`` to learn which rule applies.
+1 to 257, which revisions 2 and 3 refuse. Read ``ID`` to learn which rule applies.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -316,7 +328,7 @@ takes a stored count of 0 to 256 and is accepted, but takes a stored count of
      - OKAY (0b00) with the register's value
    * - write of ``RUN``
      - OKAY, after the bounds have reached the slice
-   * - write of ``RUN`` with a merged count above 256, revision 2
+   * - write of ``RUN`` with a merged count above 256, revisions 2 and 3
      - SLVERR, no effect
    * - write of ``ID`` or ``CONFIG``
      - SLVERR (0b10), no effect
@@ -365,7 +377,7 @@ Concurrent requests
        it waits, is merged again with the reset values (base and count 0)
        once the core reset ends, and is answered as that merge decides. If
        its response comes first, the core reset then clears its effect. In
-       revision 2, a write whose merged count was above 256 can therefore be
+       revisions 2 and 3, a write whose merged count was above 256 can therefore be
        answered SLVERR just before a core reset, or be merged again after it
        and answered OKAY (a strobe 0b1000 write of count bit 8 then stores a
        count of 256).
@@ -488,7 +500,7 @@ to the top and listed for integration and for the slice's own constraints.
    * - ``cfg_data[18:0]``
      - in
      - bits 9:0 base, bits 18:10 count, at most 256 while ``cfg_valid`` is
-       1 (in revision 2 a refused count of up to 511 can stand here while
+       1 (in revisions 2 and 3 a refused count of up to 511 can stand here while
        ``cfg_valid`` is 0)
    * - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, in, out
