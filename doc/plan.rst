@@ -845,6 +845,19 @@ leaves the scan outputs out, the four-state reset check, the gate-level runs,
 the scan shift of every chain, the cell list check and the SLVT share are run
 with the spares in.
 
+After a metal-only change, you give the check the change's edit file with the
+changed DEF (``make check-spares-top SPARES_TOP_DEF=... SPARES_TOP_EDITS=...``,
+and ``SPARES_SLICE_DEF`` and ``SPARES_SLICE_EDITS`` for the slice). Every pin
+that the file names must be on the net it gives, or open where the file
+disconnects it, and the other pins of a spare that it uses stay as above. A
+tie counts as used when the file connects another cell to its net. Every other
+spare is checked as above, and a spare that the DEF shows in use but the file
+leaves out fails the check. The distance to a cluster is then taken from the
+centre of its unused cells, and a cluster with no unused gate or flop no longer
+counts, so the reach holds for the spares that a later change can still use.
+The check fails on an edit file that can't be read, that is for the other
+level, or that names an instance or net that the DEF lacks.
+
 Cells
 -----
 

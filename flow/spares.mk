@@ -11,15 +11,21 @@ SPARES_PYTHON ?= $(PYTHON_EXE)
 
 check-spares: check-spares-slice check-spares-top
 
+# A level's DEF after a metal-only change is checked with the change's edit file
+SPARES_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
+SPARES_SLICE_EDITS ?=
+SPARES_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+SPARES_TOP_EDITS ?=
+
 # Each of the 20 engines must find a spare flop of its own near its control registers
 check-spares-slice:
-	python3 $(SPARES_CHECK) --level ipe_slice --def $(SLICE_RESULTS)/6_final.def \
+	python3 $(SPARES_CHECK) --level ipe_slice --def $(SPARES_SLICE_DEF) \
 	  --floorplan $(SLICE_WORK)/floorplan.json --lef $(SLICE_LEFS) --mix $(SPARES_MIX) \
-	  --replicas 'g_engine\\?\[[0-9]+\\?\]\.u_engine\.state_request.*'
+	  --replicas 'g_engine\\?\[[0-9]+\\?\]\.u_engine\.state_request.*'$(if $(SPARES_SLICE_EDITS), --edits $(SPARES_SLICE_EDITS))
 
 check-spares-top:
-	python3 $(SPARES_CHECK) --level ipe_top --def $(TOP_RESULTS)/6_final.def \
-	  --floorplan $(TOP_WORK)/floorplan.json --lef $(TOP_LEFS) --mix $(SPARES_MIX)
+	python3 $(SPARES_CHECK) --level ipe_top --def $(SPARES_TOP_DEF) \
+	  --floorplan $(TOP_WORK)/floorplan.json --lef $(TOP_LEFS) --mix $(SPARES_MIX)$(if $(SPARES_TOP_EDITS), --edits $(SPARES_TOP_EDITS))
 
 # The cases are small slices with two clusters, whose mixes and cells come with them.
 # Each bad case is the good DEF with one patch from make_cases.py.
@@ -30,6 +36,20 @@ SPARES_CASE_ARGUMENTS = --level ipe_slice --floorplan $(SPARES_CASES)/floorplan.
 define spares_bad_case
 	patch -s -o $(SPARES_DIR)/test/$(1).def $(SPARES_CASES)/good.def $(SPARES_CASES)/$(1).patch
 	$(call expect_failure,test-check-spares-$(1),python3 $(SPARES_CHECK) --def $(SPARES_DIR)/test/$(1).def $(SPARES_CASE_ARGUMENTS),$(2))
+endef
+
+# $(1) case, $(2) edit file, $(3) text that its failure must print. eco.patch carries
+# out the edits of eco.txt, and each other ECO patch but the last spoils that change.
+define spares_eco_case
+	patch -s -o $(SPARES_DIR)/test/$(1).def $(SPARES_CASES)/good.def $(SPARES_CASES)/$(1).patch
+	$(call expect_failure,test-check-spares-$(1),python3 $(SPARES_CHECK) --def $(SPARES_DIR)/test/$(1).def \
+	  --edits $(SPARES_CASES)/$(2) $(SPARES_CASE_ARGUMENTS),$(3))
+endef
+
+# $(1) edit file, $(2) text that its failure must print, on the layout of eco.patch
+define spares_edits_case
+	$(call expect_failure,test-check-spares-$(basename $(1)),python3 $(SPARES_CHECK) \
+	  --def $(SPARES_DIR)/test/eco.def --edits $(SPARES_CASES)/$(1) $(SPARES_CASE_ARGUMENTS),$(2))
 endef
 
 test-check-spares: CHECKS_DIR = $(SPARES_DIR)/test
@@ -71,7 +91,20 @@ test-check-spares:
 	  $(subst $(SPARES_CASES)/floorplan.json,$(SPARES_DIR)/test/floorplan_moved.json,$(SPARES_CASE_ARGUMENTS)),cluster c00 stands 5.01 um off its planned centre)
 	$(call expect_failure,test-check-spares-replicas,python3 $(SPARES_CHECK) --def $(SPARES_CASES)/good.def \
 	  $(SPARES_CASE_ARGUMENTS) --replicas '_0020[0-9]_',find no spare flop of their own)
-	@echo "test-check-spares: PASS, the good cases passed and 24 bad cases failed on their own faults"
+	patch -s -o $(SPARES_DIR)/test/eco.def $(SPARES_CASES)/good.def $(SPARES_CASES)/eco.patch
+	python3 $(SPARES_CHECK) --def $(SPARES_DIR)/test/eco.def --edits $(SPARES_CASES)/eco.txt $(SPARES_CASE_ARGUMENTS)
+	$(call expect_failure,test-check-spares-eco_without_edits,python3 $(SPARES_CHECK) --def $(SPARES_DIR)/test/eco.def \
+	  $(SPARES_CASE_ARGUMENTS),input A of spare_c01_nand2_0 is on _00003_)
+	$(call spares_eco_case,eco_unlisted,eco.txt,spare_c00_nand2_0 is in use in the DEF (input A on _00003_) but)
+	$(call spares_eco_case,eco_unapplied,eco.txt,B of spare_c01_nand2_0 is on spare_c01_tie0_net but line 7)
+	$(call spares_eco_case,eco_still_driven,eco.txt,Y of _00007_ is on _00004_ but line 13 of the edit file disconnects)
+	$(call spares_eco_case,eco_cluster_used,eco_cluster_used.txt,279 standard cells beyond the 20.0 um reach)
+	$(call spares_edits_case,eco_missing.txt,cannot read the edit file)
+	$(call spares_edits_case,eco_other_level.txt,eco_other_level.txt is for ipe_top)
+	$(call spares_edits_case,eco_unknown_instance.txt,line 16: instance spare_c07_nand2_0 is not in the DEF)
+	$(call spares_edits_case,eco_unknown_net.txt,line 16: net eco_c01_nor is not in the DEF)
+	$(call spares_edits_case,eco_bad_line.txt,line 16: cannot read 'connect _00100_ B')
+	@echo "test-check-spares: PASS, the good cases passed and 34 bad cases failed on their own faults"
 
 # Draw both final layouts with their spares, for the user guide
 image-spares:

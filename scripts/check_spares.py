@@ -38,6 +38,10 @@ COMPONENT_ATTRIBUTE = re.compile(
 CONNECTIONS = re.compile(r"(?:\(\s*\S+\s+\S+\s*\)\s*)*")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
+# Lines of a metal-only change's edit file, as the ECO stage reads them
+EDIT_WORDS = {"level": 1, "net": 1, "connect": 3, "disconnect": 2}
+EDIT_COMMENT = re.compile(r"(^|\s)#.*$")
+
 
 class Unreadable(Exception):
     pass
@@ -299,18 +303,87 @@ class Layout:
         return value / self.units
 
 
+class Edits:
+    """Pins that a metal-only change's edit file connects or opens."""
+
+    def __init__(self, path, level):
+        self.path = path
+        self.lines = []
+        self.pins = {}
+        self.created = []
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise Unreadable(f"cannot read the edit file {path}: {error.strerror}")
+        levels = []
+        for number, line in enumerate(text.splitlines(), 1):
+            words = EDIT_COMMENT.sub("", line).split()
+            if not words:
+                continue
+            verb, names = words[0], words[1:]
+            if EDIT_WORDS.get(verb) != len(names):
+                raise Unreadable(f"edit file {path} line {number}: cannot read '{line.strip()}'")
+            if verb == "level":
+                levels.append(names[0])
+            elif verb == "net":
+                self.created.append((number, names[0]))
+            else:
+                self.lines.append((number, *names[:2], names[2] if verb == "connect" else None))
+
+        # The last edit of a pin is the one that the layout must show
+        for number, instance, pin, net in self.lines:
+            self.pins[(instance, pin)] = (net, number)
+        if not levels:
+            raise Unreadable(f"edit file {path} has no level line")
+        for name in levels:
+            if name != level:
+                raise Unreadable(f"edit file {path} is for {name}, not {level}")
+        if not self.pins:
+            raise Unreadable(f"edit file {path} holds no connection change")
+
+    def bind(self, layout, library):
+        for number, name in self.created:
+            if name not in layout.nets:
+                raise Unreadable(f"edit file {self.path} line {number}: net {name} is not in the DEF")
+        for number, instance, pin, net in self.lines:
+            where = f"edit file {self.path} line {number}"
+            if instance not in layout.cells:
+                raise Unreadable(f"{where}: instance {instance} is not in the DEF")
+            master = layout.cells[instance].master
+            if pin not in library.pins[master]:
+                raise Unreadable(f"{where}: {instance} ({master}) has no pin {pin}")
+            if net is not None and net not in layout.nets:
+                raise Unreadable(f"{where}: net {net} is not in the DEF")
+
+    def names(self, instance, pin):
+        return (instance, pin) in self.pins
+
+    def connects(self, instance, pin, net):
+        return net is not None and self.pins.get((instance, pin), (None, 0))[0] == net
+
+
 class Checker:
-    def __init__(self, layout, library, plan, mix, level):
+    def __init__(self, layout, library, plan, mix, level, edits=None):
         self.layout = layout
         self.library = library
         self.plan = plan
         self.mix = mix
         self.level = level
+        self.edits = edits
+        self.used = defaultdict(set)
         self.faults = []
 
     def fail(self, kind, message):
         print(f"FAIL: {message}")
         self.faults.append((kind, message))
+
+    def edited(self, instance, pin):
+        return self.edits is not None and self.edits.names(instance, pin)
+
+    def unlisted(self, name, cluster, uses):
+        """Fail a spare that the layout shows in use but the edit file leaves out."""
+        if self.edits is not None and uses and name not in self.used.get(cluster, ()):
+            self.fail("edits", f"{name} is in use in the DEF ({uses[0]}) but the edit file does not name it")
 
     # Connectivity helpers
 
@@ -397,6 +470,47 @@ class Checker:
             self.fail("share", f"spare share {share:.2f}% is outside {low:.0f}% to {high:.0f}%")
         return spares
 
+    # Spares that a metal-only change uses
+
+    def find_used(self, spares):
+        """A spare is used when the edit file names one of its pins, or, for a tie, connects another cell to its net."""
+        named = {instance for instance, _ in self.edits.pins}
+        targets = defaultdict(set)
+        for (instance, pin), (net, _) in self.edits.pins.items():
+            if net is not None:
+                targets[net].add(instance)
+        for cluster, found in spares.items():
+            members = set(found.values())
+            for role, name in found.items():
+                net = self.layout.net_of.get((name, "L")) if TIE_ROLE.match(role) else None
+                if name in named or (net is not None and targets[net] - members):
+                    self.used[cluster].add(name)
+
+    def check_edits(self, spares):
+        edits = self.edits
+        cells = {instance for instance, _ in edits.pins}
+        print(f"check_spares: edit file {edits.path}: {plural(len(edits.lines), 'edit')} of "
+              f"{plural(len(edits.pins), 'pin')} on {plural(len(cells), 'cell')}, "
+              f"{plural(len(edits.created), 'new net')}")
+        broken = len(self.faults)
+        for (instance, pin), (net, number) in sorted(edits.pins.items()):
+            found = self.layout.net_of.get((instance, pin))
+            if net is None and found is not None:
+                self.fail("edits", f"{pin} of {instance} is on {found} but line {number} of the edit file "
+                          "disconnects it")
+            elif net is not None and found != net:
+                self.fail("edits", f"{pin} of {instance} is on {found or 'no net'} but line {number} of the edit "
+                          f"file connects it to {net}")
+        if len(self.faults) == broken:
+            print("  every pin that the file names is connected as it says")
+        used = sum(len(names) for names in self.used.values())
+        others = sorted(cell for cell in cells if not SPARE.match(cell))
+        print(f"check_spares: the edits use {plural(used, 'spare')} in {plural(len(self.used), 'cluster')}"
+              f" and name {plural(len(others), 'other cell')}")
+        for cluster in sorted(self.used):
+            roles = sorted(SPARE.match(name).group(2) for name in self.used[cluster])
+            print(f"  c{cluster:02d}: {len(roles)} of {len(spares[cluster])} cells used ({', '.join(roles)})")
+
     # Mix of each cluster
 
     def planned_cells(self, mix):
@@ -457,9 +571,9 @@ class Checker:
             ties = self.tie_nets(found)
             members = set(found.values())
 
-            # each tie on its own net, loaded by its own cluster only
+            # each tie on its own net, loaded by its own cluster only, or as the edits say
             for role, name in sorted(found.items()):
-                if not TIE_ROLE.match(role):
+                if not TIE_ROLE.match(role) or self.edited(name, "L"):
                     continue
                 net = self.layout.net_of.get((name, "L"))
                 if net != f"{name}_net":
@@ -468,30 +582,36 @@ class Checker:
                     continue
                 if len(self.drivers(net)) != 1:
                     self.fail("connection", f"tie net {net} has {len(self.drivers(net))} drivers")
-                strangers = [f"{owner} {pin}" for owner, pin in self.loads(net) if owner not in members]
+                strangers = [f"{owner} {pin}" for owner, pin in self.loads(net)
+                             if owner not in members and not (self.edits and self.edits.connects(owner, pin, net))]
                 if strangers:
                     self.fail("connection", f"tie net {net} also feeds {', '.join(strangers[:3])}")
+                    self.unlisted(name, cluster, [f"L feeds {strangers[0]}"])
 
-            # gates: inputs on the cluster's ties, outputs open
+            # gates: inputs on the cluster's ties, outputs open, but for the pins that the edits name
             for role, name in sorted(found.items()):
                 if FLOP_ROLE.match(role) or TIE_ROLE.match(role):
                     continue
                 master = self.layout.cells[name].master
+                uses = []
                 for pin in self.library.inputs(master):
                     net = self.layout.net_of.get((name, pin))
-                    if net not in ties:
+                    if net not in ties and not self.edited(name, pin):
                         self.fail("connection", f"input {pin} of {name} is on {net or 'no net'}, "
                                   f"not on a tie net of c{cluster:02d}")
+                        uses.append(f"input {pin} on {net or 'no net'}")
                 for pin in self.library.outputs(master):
                     net = self.layout.net_of.get((name, pin))
                     loads = self.loads(net) if net else []
-                    if loads:
+                    if loads and not self.edited(name, pin):
                         self.fail("connection", f"output {pin} of {name} feeds {' '.join(loads[0])} on net {net}"
                                   + (f" and {len(loads) - 1} more" if len(loads) > 1 else ""))
+                        uses.append(f"output {pin} feeds {' '.join(loads[0])}")
+                self.unlisted(name, cluster, uses)
 
             for role, flop in sorted(found.items()):
                 if FLOP_ROLE.match(role) and SCAN_FLOP.match(self.layout.cells[flop].master):
-                    self.check_flop(flop, cluster, ties, depths)
+                    self.unlisted(flop, cluster, self.check_flop(flop, cluster, ties, depths))
 
         flops = sum(depths.values())
         if flops:
@@ -500,15 +620,46 @@ class Checker:
         if not spares:
             print("  no spare cell to check")
         elif len(self.faults) == broken:
-            print("  every tie, gate and flop is connected as planned")
+            print("  every tie, gate and flop is connected as planned"
+                  + (" or as the edit file says" if self.edits else ""))
 
     def check_flop(self, flop, cluster, ties, depths):
-        root_owner, root_pin = CLOCK_ROOTS[self.level]
+        """Check the pins of a spare flop that the edits leave alone, and return what shows it in use."""
+        uses = []
 
         # data on a tie of the cluster
         net = self.layout.net_of.get((flop, "D"))
-        if net not in ties:
+        if net not in ties and not self.edited(flop, "D"):
             self.fail("connection", f"D of {flop} is on {net or 'no net'}, not on a tie net of c{cluster:02d}")
+            uses.append(f"D on {net or 'no net'}")
+        if not self.edited(flop, "CLK"):
+            self.check_flop_clock(flop, depths)
+        if not self.edited(flop, "SE"):
+            self.check_flop_enable(flop)
+        if not self.edited(flop, "SI"):
+            self.check_flop_chain_in(flop)
+        if not self.edited(flop, "QN"):
+            self.check_flop_chain_out(flop)
+            if self.edits is not None:
+                uses += [f"QN feeds {load}" for load in self.logic_loads(self.layout.net_of.get((flop, "QN")))]
+        return uses
+
+    def logic_loads(self, net):
+        """Loads of a spare flop's output other than the scan chain's own."""
+        found = []
+        for owner, pin in self.loads(net) if net else []:
+            if owner == "PIN":
+                if not SCAN_OUT.match(pin):
+                    found.append(f"port {pin}")
+                continue
+            master = self.layout.cells[owner].master
+            if not ((pin == "SI" and SCAN_FLOP.match(master)) or (pin == "D" and LATCH.match(master))
+                    or ((BUFFER.match(master) or INVERTER.match(master)) and self.single_input(owner) == pin)):
+                found.append(f"{owner} {pin}")
+        return found
+
+    def check_flop_clock(self, flop, depths):
+        root_owner, root_pin = CLOCK_ROOTS[self.level]
 
         # clock: a leaf of the core clock's tree
         inversions = []
@@ -527,6 +678,7 @@ class Checker:
         else:
             depths[len(passed)] += 1
 
+    def check_flop_enable(self, flop):
         # scan enable through buffers or an even number of inverters
         inversions = []
         stop, passed, last = self.trace_back(
@@ -540,6 +692,7 @@ class Checker:
             self.fail("connection", f"SE of {flop} reaches port scan_en through "
                       f"{plural(len(inversions), 'inverter')} ({inversions[0]} first), so it is inverted")
 
+    def check_flop_chain_in(self, flop):
         # scan in from another flop or a scan_in port
         inversions = []
         stop, passed, last = self.trace_back(
@@ -554,6 +707,7 @@ class Checker:
             self.fail("connection", f"SI of {flop} comes from {source} through "
                       f"{plural(len(inversions), 'inverter')} ({inversions[0]} first), so the chain's polarity flips")
 
+    def check_flop_chain_out(self, flop):
         # scan out to another flop or a scan_out port
         targets = self.chain_targets(self.layout.net_of.get((flop, "QN")), flop)
         if not targets:
@@ -660,6 +814,11 @@ class Checker:
             if not offset <= OFF_PLAN_LIMIT:
                 self.fail("reach", f"cluster c{cluster:02d} stands {offset:.2f} um off its planned centre, "
                           f"over {OFF_PLAN_LIMIT:.1f} um")
+        if self.edits is not None:
+            centres = self.unused_centres(spares, centres)
+            if not centres:
+                self.fail("reach", "no spare cluster keeps an unused gate or flop after the edits")
+                return
 
         worst = (-1.0, None, None)
         distances = []
@@ -683,7 +842,8 @@ class Checker:
 
         distance, name, cluster = worst
         print(f"check_spares: {len(distances)} standard cells, worst {name} "
-              f"({self.layout.cells[name].master}) {distance:.2f} um from c{cluster:02d}")
+              f"({self.layout.cells[name].master}) {distance:.2f} um from c{cluster:02d}"
+              + (", over the unused spares" if self.edits is not None else ""))
         step = reach / HISTOGRAM_BINS
         counts = [0] * (HISTOGRAM_BINS + 1)
         for value in distances:
@@ -699,14 +859,38 @@ class Checker:
             self.fail("reach", f"{plural(beyond, 'standard cell')} beyond the {reach:.1f} um reach, worst {name} "
                       f"at {distance:.2f} um")
 
+    def unused_centres(self, spares, centres):
+        """Centres of the clusters over their cells that the edits leave unused."""
+        print("check_spares: reach over the spares that the edits leave unused")
+        kept = []
+        for cluster, x, y in centres:
+            if not self.used.get(cluster):
+                kept.append((cluster, x, y))
+                continue
+            unused = {role: name for role, name in spares[cluster].items() if name not in self.used[cluster]}
+            points = [self.centre(self.layout.cells[name]) for name in unused.values()
+                      if self.layout.cells[name].x is not None]
+            if not points or all(TIE_ROLE.match(role) for role in unused):
+                print(f"  c{cluster:02d} keeps no unused gate or flop and leaves the reach")
+                continue
+            ux = sum(point[0] for point in points) / len(points)
+            uy = sum(point[1] for point in points) / len(points)
+            kept.append((cluster, ux, uy))
+            print(f"  c{cluster:02d} centre ({ux:8.2f}, {uy:8.2f}) um over its {len(unused)} unused cells, "
+                  f"{math.hypot(ux - x, uy - y):5.2f} um from its centre as placed")
+        print(f"  {plural(len(kept), 'cluster')} of {len(centres)} in the reach")
+        return kept
+
 
     # Replicated registers, each matched to a spare flop of its own within reach
 
     def check_replicas(self, pattern, reach):
         expression = re.compile(pattern)
         registers = sorted(name for name in self.layout.cells if expression.fullmatch(name))
-        flops = [name for name in self.layout.cells if SPARE_FLOP_NAME.fullmatch(name)]
-        print(f"check_spares: {len(registers)} registers match {pattern}, {len(flops)} spare flops")
+        used = set().union(*self.used.values())
+        flops = [name for name in self.layout.cells if SPARE_FLOP_NAME.fullmatch(name) and name not in used]
+        print(f"check_spares: {len(registers)} registers match {pattern}, {len(flops)} spare flops"
+              + (" that the edits leave unused" if self.edits is not None else ""))
         if not registers:
             self.fail("replicas", f"no register matches {pattern}")
             return
@@ -801,6 +985,8 @@ def main():
     parser.add_argument("--level", choices=sorted(CLOCK_ROOTS), required=True)
     parser.add_argument("--replicas", metavar="REGEX",
                         help="registers of a replicated unit, each to be matched to a spare flop of its own")
+    parser.add_argument("--edits", metavar="FILE",
+                        help="edit file of a metal-only change that the DEF carries")
     arguments = parser.parse_args()
 
     try:
@@ -825,15 +1011,23 @@ def main():
         for master in sorted(masters):
             if master not in library.classes:
                 raise Unreadable(f"spare master {master} is in no LEF")
+        edits = None
+        if arguments.edits:
+            print(f"check_spares: reading edit file {arguments.edits}", flush=True)
+            edits = Edits(arguments.edits, arguments.level)
+            edits.bind(layout, library)
     except Unreadable as error:
         print(f"FAIL: {error}")
         print(f"check_spares: FAIL {arguments.level}, input not read: {error}")
         sys.exit(1)
 
     # Count a crash as a failure, with its trace
-    checker = Checker(layout, library, plan, mix, arguments.level)
+    checker = Checker(layout, library, plan, mix, arguments.level, edits)
     try:
         spares = checker.census()
+        if edits:
+            checker.find_used(spares)
+            checker.check_edits(spares)
         checker.check_mix(spares)
         checker.check_connections(spares)
         checker.check_placement(spares)
@@ -853,7 +1047,15 @@ def main():
         reasons = "; ".join(f"{kind} ({kinds[kind]}): {first[kind]}" for kind in kinds)
         print(f"check_spares: FAIL {arguments.level}, {plural(len(checker.faults), 'fault')}, {reasons}")
         sys.exit(1)
-    print(f"check_spares: PASS {arguments.level}, {sum(len(cells) for cells in spares.values())} spares in "
+    total = sum(len(cells) for cells in spares.values())
+    if edits:
+        used = sum(len(names) for names in checker.used.values())
+        clusters = " ".join(f"c{cluster:02d}" for cluster in sorted(checker.used)) or "no cluster"
+        print(f"check_spares: PASS {arguments.level}, {total} spares in {len(spares)} clusters, {used} of them used "
+              f"by the edits ({clusters}) and connected as the file says, the others connected as planned, "
+              "all fixed, the unused within reach")
+        return
+    print(f"check_spares: PASS {arguments.level}, {total} spares in "
           f"{len(spares)} clusters, connected, fixed and within reach")
 
 

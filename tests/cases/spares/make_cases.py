@@ -252,6 +252,85 @@ def without_pins(lines):
     return lines[:start] + lines[end + 1:]
 
 
+# A metal-only change on cluster c01. A NAND2 of two logic nets feeds the second
+# flop, and the inverter of the NAND2 takes over _00004_ from the cell that drove it.
+ECO_EDITS = [
+    "level ipe_slice",
+    "",
+    "# NAND2 of two logic nets, sampled by the second flop",
+    "net eco_c01_nand",
+    "connect spare_c01_nand2_0 A _00003_",
+    "connect spare_c01_nand2_0 B _00002_",
+    "connect spare_c01_nand2_0 Y eco_c01_nand",
+    "connect spare_c01_flop_1 D eco_c01_nand",
+    "connect _00100_ A eco_c01_nand",
+    "",
+    "# The inverter takes over _00004_ from _00007_",
+    "disconnect _00007_ Y",
+    "connect spare_c01_inv_0 A eco_c01_nand",
+    "connect spare_c01_inv_0 Y _00004_",
+]
+
+
+# Every gate and the flop of cluster c00, which then leaves the reach
+CLUSTER_EDITS = [
+    "level ipe_slice",
+    "net eco_c00_nand",
+    "connect spare_c00_nand2_0 A _00003_",
+    "connect spare_c00_nand2_0 B _00002_",
+    "connect spare_c00_nand2_0 Y eco_c00_nand",
+    "net eco_c00_inv",
+    "connect spare_c00_inv_0 A eco_c00_nand",
+    "connect spare_c00_inv_0 Y eco_c00_inv",
+    "connect spare_c00_flop D eco_c00_inv",
+]
+
+
+def apply_edits(design, lines):
+    for line in lines:
+        words = line.split()
+        if words and words[0] == "net":
+            design.connect(words[1], [])
+        elif words and words[0] == "connect":
+            move_term(design, (words[1], words[2]), words[3])
+        elif words and words[0] == "disconnect":
+            move_term(design, (words[1], words[2]), None)
+
+
+def eco(design):
+    apply_edits(design, ECO_EDITS)
+
+
+def eco_cluster_used(design):
+    apply_edits(design, CLUSTER_EDITS)
+
+
+def eco_unlisted(design):
+    eco(design)
+    move_term(design, ("spare_c00_nand2_0", "A"), "_00003_")
+
+
+def eco_unapplied(design):
+    eco(design)
+    move_term(design, ("spare_c01_nand2_0", "B"), "spare_c01_tie0_net")
+
+
+def eco_still_driven(design):
+    eco(design)
+    design.net("_00004_")["terms"].append(("_00007_", "Y"))
+
+
+# name, what the edit file holds, its lines
+EDIT_FILES = [
+    ("eco", "the change on cluster c01 that eco.patch carries out", ECO_EDITS),
+    ("eco_other_level", "the change's edits for the top", ["level ipe_top"] + ECO_EDITS[1:]),
+    ("eco_unknown_instance", "an edit of a spare that the layout lacks",
+     ECO_EDITS + ["connect spare_c07_nand2_0 A _00003_"]),
+    ("eco_unknown_net", "an edit onto a net that the layout lacks", ECO_EDITS + ["connect _00100_ B eco_c01_nor"]),
+    ("eco_bad_line", "a connect line without its net", ECO_EDITS + ["connect _00100_ B"]),
+    ("eco_cluster_used", "every gate and the flop of cluster c00 used", CLUSTER_EDITS),
+]
+
 # name, what the case holds, change to the design, change to its text
 CASES = [
     ("missing_gate", "cluster c01 has no NAND2 gate", missing_gate, None),
@@ -276,6 +355,11 @@ CASES = [
      garble("( scan_en_buffer A ) + USE", "( scan_en_buffer A + USE")),
     ("truncated", "a DEF cut short inside NETS", None, truncate),
     ("no_pins", "a DEF without its PINS section", None, without_pins),
+    ("eco", "the change of eco.txt on cluster c01", eco, None),
+    ("eco_unlisted", "the change of eco.txt and a c00 NAND2 input on a logic net", eco_unlisted, None),
+    ("eco_unapplied", "the change of eco.txt with the c01 NAND2's B left on its tie", eco_unapplied, None),
+    ("eco_still_driven", "the change of eco.txt with _00007_ still driving _00004_", eco_still_driven, None),
+    ("eco_cluster_used", "the change of eco_cluster_used.txt", eco_cluster_used, None),
 ]
 
 
@@ -296,6 +380,9 @@ def main():
             raise SystemExit(f"make_cases: {name} changes nothing")
         (HERE / f"{name}.patch").write_text(f"{GENERATED}: {title}\n" + "".join(diff))
         print(f"make_cases: {name}.patch, {title}")
+    for name, title, lines in EDIT_FILES:
+        (HERE / f"{name}.txt").write_text("".join(line + "\n" for line in [f"{GENERATED}: {title}"] + lines))
+        print(f"make_cases: {name}.txt, {title}")
 
 
 if __name__ == "__main__":
