@@ -17,6 +17,7 @@ include model/model.mk
 include tools/report.mk
 include tools/views.mk
 include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: help layouts bench bench-slice bench-top early early-slice early-top ci signoff signoff-slice signoff-top
 
