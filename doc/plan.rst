@@ -22,17 +22,43 @@ Levels
    * - Slice
      - ``ipe_slice``
      - ``u_slice0`` to ``u_slice3``
-     - about 65,000 instances and 12 macros
+     - about 54,400 placed instances and 12 macros
    * - Top
      - ``ipe_top``
      - one
-     - about 32,000 instances and 2 macros
+     - about 51,400 placed instances besides its slices, and 2 macros
 
 The slice is hardened once and placed four times. The top instantiates it
 without a parameter override, so the sizing parameter is the package constant
 ``ipe_pkg::ENGINES``, the number of fence-search engines in each slice. Every
 value from 8 to 20 builds and works, and it is set to 20, the value that comes
-nearest the planned size (see Floorplan).
+nearest the planned 290,000 placed instances of the whole block (see
+Floorplan).
+
+The sizes count placed instances without fill and spares, taps included, as
+``make count-instances`` (``scripts/count_instances.py``) reads them from the
+final DEFs of the release run of release 2.0 (slice 14 and top 62, the run
+records, section Release 2.0). That run places 54,438 instances in each slice
+and 51,366 at the top, 269,118 in all, which is about 0.93 of the planned
+290,000. The 290,000 stays the specification's figure.
+
+The specification estimated about 65,000 instances a slice and 32,000 at the
+top, with an engine and its share of the crossbar at about 3,000 instances.
+Synthesis gives an engine about 1,660 cells, so the slice holds 40,636
+synthesized cells at 20 engines, and its layout adds 5,553 hold buffers (most
+of them on scan inputs, because hold is repaired in shift mode too), 4,458
+taps, 4,252 repair buffers and restructured cells, and 622 clock buffers. The
+top synthesizes to 29,814 cells, near its estimate, but its layout adds far
+more than the slice's does. It places 7,903 taps on the rows of the bands
+around the slices, 10,268 repair buffers and repeaters on the wires between
+the bands, which are repeated every 100 um, 3,479 hold buffers and 546 cells
+of the clock trunk, its taps and its delay cells.
+
+The block is not padded to reach 290,000. With the function as it is, the
+engine count already stands at the top of its range, and each engine adds
+about 2,200 placed instances to a slice, so the planned total would take about
+23 engines. Logic added only for its size would serve no function and would
+cost area, power and timing, so none is added.
 
 Function
 --------
