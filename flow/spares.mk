@@ -124,13 +124,13 @@ spare-power:
 	LAYOUT_LEFS="$(SPARES_TECH_LEF) $(SLICE_LEFS)" LAYOUT_DEF=$(SLICE_RESULTS)/6_final.def \
 	  LAYOUT_SPEF=$(SLICE_RESULTS)/6_final.spef CORNER_LIBS="$(SPARES_POWER_LIBS) $(SLICE_RAMS)" \
 	  POWER_SDC=$(SPARES_ROOT)/constraints/ipe_slice_func.sdc POWER_VOLTAGE=0.7 POWER_REPORT=$(SPARES_DIR)/power_slice.rpt \
-	  $(PNR_VIEWER) -exit $(SPARES_ROOT)/flow/scripts/spare_power.tcl > $(SPARES_DIR)/power_slice.log 2>&1 \
+	  $(PNR_EXE) -exit -threads $(PNR_THREADS) $(SPARES_ROOT)/flow/scripts/spare_power.tcl > $(SPARES_DIR)/power_slice.log 2>&1 \
 	  || { tail -5 $(SPARES_DIR)/power_slice.log; exit 1; }
 	@grep "^spare power" $(SPARES_DIR)/power_slice.log
 	LAYOUT_LEFS="$(SPARES_TECH_LEF) $(TOP_LEFS)" LAYOUT_DEF=$(TOP_RESULTS)/6_final.def \
 	  LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  CORNER_LIBS="$(SPARES_POWER_LIBS) $(TOP_RAMS) $(SLICE_RESULTS)/ipe_slice_typical.lib" \
 	  POWER_SDC=$(SPARES_ROOT)/constraints/ipe_top_func.sdc POWER_VOLTAGE=0.7 POWER_REPORT=$(SPARES_DIR)/power_top.rpt \
-	  $(PNR_VIEWER) -exit $(SPARES_ROOT)/flow/scripts/spare_power.tcl > $(SPARES_DIR)/power_top.log 2>&1 \
+	  $(PNR_EXE) -exit -threads $(PNR_THREADS) $(SPARES_ROOT)/flow/scripts/spare_power.tcl > $(SPARES_DIR)/power_top.log 2>&1 \
 	  || { tail -5 $(SPARES_DIR)/power_top.log; exit 1; }
 	@grep "^spare power" $(SPARES_DIR)/power_top.log
