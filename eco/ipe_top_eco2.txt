@@ -102,8 +102,10 @@ connect spare_c38_aoi22_0 B2 scan_chain_0_12
 connect spare_c38_aoi22_0 Y older_d
 connect spare_c38_flop D older_d
 
-# Drive result_data[29] in place of its tie cell
-disconnect _51914__9 L
+# Drive result_data[29] in place of its tie cell, which keeps a net of its own so
+# that it stays in the netlist
+net result_data29_tie
+connect _51914__9 L result_data29_tie
 connect spare_c38_inv_1 A scan_chain_0_12
 connect spare_c38_inv_1 Y result_data[29]
 

@@ -88,9 +88,39 @@ $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(ECO_EDITS) $(SPARE_ECO
 	  || { tail -20 $(ECO_LAYOUT_DIR)/spare_eco.log; exit 1; }
 	grep "^spare eco:" $(ECO_LAYOUT_DIR)/spare_eco.log | grep -v "^spare eco: [a-z_0-9]*/[A-Z0-9]* "
 	cp -p $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp -p $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp -p $(ECO_LAYOUT_DIR)/6_1_fill.odb $@
 
 # List the layers whose shapes differ from release 2.0; fail on a frozen one
 eco-layers:
 	python3 $(SPARE_ECO_ROOT)/scripts/compare_layers.py --start $(TOP_RESULTS)/6_final.def \
-	  --eco $(ECO_RESULTS)/6_final.def --frozen $(ECO_FROZEN_LAYERS) --out $(ECO_LAYOUT_DIR)/layers.txt
+	  --eco $(ECO_RESULTS)/6_final.def --lef $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef --frozen $(ECO_FROZEN_LAYERS) --out $(ECO_LAYOUT_DIR)/layers.txt
+
+.PHONY: eco-check-floorplan eco-check-spares
+
+# Hold the change's layout to the floorplan, from its database with the keep-out's
+# routing blockages, which the final DEF leaves out
+eco-check-floorplan:
+	LAYOUT_ODB=$(ECO_RESULTS)/6_1_fill.odb LAYOUT_DEF=$(ECO_LAYOUT_DIR)/6_1_fill_blockages.def \
+	  $(PNR_EXE) -exit -threads $(PNR_THREADS) $(SPARE_ECO_ROOT)/flow/scripts/write_def.tcl > $(ECO_LAYOUT_DIR)/write_def.log 2>&1 \
+	  || { tail -5 $(ECO_LAYOUT_DIR)/write_def.log; exit 1; }
+	python3 $(CHECK_ROOT)/scripts/check_floorplan.py top --stage placed --def $(ECO_LAYOUT_DIR)/6_1_fill_blockages.def \
+	  --config $(CHECK_ROOT)/flow/ipe_top/config.mk --lef $(CHECK_TOP_LEFS)
+
+# The spares that the edit file uses are connected as it says, the others as before
+eco-check-spares:
+	$(MAKE) check-spares-top SPARES_TOP_DEF=$(ECO_RESULTS)/6_final.def SPARES_TOP_EDITS=$(ECO_EDITS)
+
+.PHONY: test-compare-layers
+
+# A change of M2 alone passes; one that moves an M6 wire must fail on the frozen layers
+LAYER_CASES = $(SPARE_ECO_ROOT)/tests/cases/layers
+LAYER_COMPARE = python3 $(SPARE_ECO_ROOT)/scripts/compare_layers.py --lef $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  --frozen $(ECO_FROZEN_LAYERS) --start $(LAYER_CASES)/start.def
+
+test-compare-layers: CHECKS_DIR = $(SPARE_ECO_ROOT)/build/checks/layers
+test-compare-layers:
+	@$(if $(value expect_failure),true,echo "test-compare-layers: expect_failure from tools/checks.mk is missing"; exit 1)
+	$(LAYER_COMPARE) --eco $(LAYER_CASES)/moved_m2.def
+	$(call expect_failure,test-compare-layers-frozen,$(LAYER_COMPARE) --eco $(LAYER_CASES)/moved_m6.def,frozen layers changed: M5 V5 M6)
+	$(call expect_failure,test-compare-layers-missing,$(LAYER_COMPARE) --eco $(LAYER_CASES)/missing.def,cannot read DEF)

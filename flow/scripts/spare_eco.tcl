@@ -41,14 +41,14 @@ set prints_before [wire_prints $block]
 # Set the level's routing layers
 source $::env(FASTROUTE_TCL)
 
-# Keep the change on its own layers where it has a range. Touched nets are
-# routed again whole, so none may start with a wire above the range.
-set detail_args [list -verbose 1]
+# Keep the change's guides on its own layers where it has a range. Touched nets
+# are routed again whole, so none may start with a wire above the range. The
+# detailed router keeps the level's range, since a lower top layer makes it
+# take every untouched wire above it for a violation.
 if { [info exists ::env(ECO_LAYERS)] && $::env(ECO_LAYERS) ne "" } {
   lassign $::env(ECO_LAYERS) eco_bottom eco_top
   set_routing_layers -signal $eco_bottom-$eco_top
-  lappend detail_args -bottom_routing_layer $eco_bottom -top_routing_layer $eco_top
-  puts "spare eco: routes of the change on $eco_bottom to $eco_top"
+  puts "spare eco: guides of the change on $eco_bottom to $eco_top"
 }
 
 # Open the incremental session before any edit, so the router sees every connection change
@@ -72,6 +72,7 @@ puts "spare eco: [dict size $touched] nets touched, $ripped with wires ripped up
 # Route the touched nets
 set route_start [clock milliseconds]
 global_route -end_incremental
+set detail_args [list -verbose 1]
 if { [info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne "" } {
   lappend detail_args -output_drc $::env(ECO_DRC_REPORT)
 }
