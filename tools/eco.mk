@@ -33,15 +33,40 @@ eco-finish: $(ECO_RESULTS)/6_1_fill.odb
 	  DONT_USE_CELLS="$(PNR_DONT_USE)" \
 	  do-6_report do-gds
 
+.PHONY: check-flow-eco
+
+# Hold the change's routed layout to the pending list, as the levels' stages are
+check-flow-eco:
+	$(call flow_report,$(ECO_DIR),$(ECO_RESULTS),6_final,SLOW_LIBS="$(SLOW_CELL_LIBS) $(TOP_RAMS) $(SLICE_RESULTS)/ipe_slice_slow.lib" FAST_LIBS="$(FAST_CELL_LIBS) $(TOP_RAMS) $(SLICE_RESULTS)/ipe_slice_fast.lib")
+	@test -f $(ECO_LAYOUT_DIR)/route_drc.rpt || { echo "check-flow: FAIL $(ECO_LAYOUT_DIR)/route_drc.rpt is missing"; exit 1; }
+	python3 scripts/check_flow.py $(ECO_DIR)/flow_report.json --level ipe_top_eco2 \
+	  --drc $$(grep -c "violation type" $(ECO_LAYOUT_DIR)/route_drc.rpt)
+
 # Netlist of the change's final layout without the physical cells
 eco-netlist:
 	LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_NETLIST=$(ECO_DIR)/final_netlist.v \
 	  $(PNR_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/scripts/write_netlist.tcl > $(ECO_DIR)/write_netlist.log 2>&1 \
 	  || { tail -5 $(ECO_DIR)/write_netlist.log; exit 1; }
 
+# The synthesis stages as eqcheck's hints, each new register's row naming the spare
+# flop that holds it, since the spare keeps its own name and the search finds no
+# relation between the registers without it
+ECO_PAIRS = eco/ipe_top_eco2_pairs.txt
+ECO_HINTS = $(ECO_DIR)/hints
+
+$(ECO_HINTS)/stages/ladder.txt: $(ECO_SYNTH)/synth.v $(ECO_PAIRS)
+	rm -rf $(ECO_HINTS)
+	mkdir -p $(ECO_HINTS)
+	cp -r $(ECO_SYNTH)/stages $(ECO_HINTS)/stages
+	awk 'FNR == NR { if ($$0 !~ /^#/ && NF == 2) { flop[$$1] = $$2 }; next } \
+	  ($$1 in flop) && $$2 == "kept" { $$3 = flop[$$1]; done[$$1]++ } { print } \
+	  END { for (register in flop) if (done[register] != 1) { print "eco hints: " register " is not a kept register of the stages" > "/dev/stderr"; exit 1 } }' \
+	  OFS='\t' $(ECO_PAIRS) $(ECO_SYNTH)/stages/ladder.txt > $(ECO_HINTS)/stages/ladder.txt
+	@grep -c "spare_c" $(ECO_HINTS)/stages/ladder.txt | sed 's/^/eco hints: spare flops paired: /'
+
 # Prove the change's netlist equal to the patched RTL
-eco-equiv:
-	EQUIV_RTL=$(ECO_SRC)/rtl EQUIV_SYNTH=$(ECO_SYNTH) EQUIV_WORK=$(ECO_DIR)/equiv \
+eco-equiv: $(ECO_HINTS)/stages/ladder.txt
+	EQUIV_RTL=$(ECO_SRC)/rtl EQUIV_SYNTH=$(ECO_HINTS) EQUIV_WORK=$(ECO_DIR)/equiv \
 	  tools/equiv.sh ipe_top $(ECO_DIR)/final_netlist.v
 
 # The project's own checks on the change's netlist and layout, with the unchanged slice
