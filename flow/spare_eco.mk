@@ -54,24 +54,32 @@ ECO_ESTIMATE_ENDPOINTS = spare_c38_flop/D
 ECO_ESTIMATE_PORTS = result_data[29] s_axi_rdata[0]
 ECO_ESTIMATE_THROUGH = spare_c38_aoi22_0/A1 spare_c38_aoi22_0/A2 spare_c38_aoi22_0/B1 spare_c38_aoi22_0/B2
 
-.PHONY: eco-estimate eco-layout eco-layers
+.PHONY: eco-estimate eco-measure eco-layout eco-layers
+
+# $(1) database, $(2) constraints, $(3) parasitics, $(4) edit file or empty, $(5) work folder
+define eco_timing
+	@test -s $(1) || { echo "eco timing: $(1) is missing"; exit 1; }
+	mkdir -p $(5)
+	for corner in SS FF; do \
+	  CORNER_LIBS="$$(echo '$(CORNER_LIBS)' | sed "s/@/$$corner/g") $(TOP_RAMS) $(SLICE_RESULTS)/ipe_slice_$$([ $$corner = SS ] && echo slow || echo fast).lib" \
+	  ECO_DB_IN=$(1) ECO_SDC=$(2) ECO_SPEF=$(3) ECO_WORK=$(5) ECO_CORNER=$$corner ECO_EDITS=$(4) ECO_WIRE_CAP=$(ECO_WIRE_CAP) \
+	  ECO_ENDPOINTS="$(ECO_ESTIMATE_ENDPOINTS)" ECO_PORTS="$(ECO_ESTIMATE_PORTS)" ECO_THROUGH="$(ECO_ESTIMATE_THROUGH)" \
+	  PLATFORM_DIR=$(PNR_PLATFORM) $(PNR_EXE) -exit -threads $(PNR_THREADS) $(SPARE_ECO_ROOT)/flow/scripts/spare_eco_estimate.tcl \
+	    > $(5)/$$corner.log 2>&1 || { tail -5 $(5)/$$corner.log; exit 1; }; \
+	  awk -v corner=$$corner '/^spare estimate: (max|min)/ { label = $$0; sub(/^spare estimate: /, "", label) } \
+	    /slack \(/ { printf "eco timing: %s %s slack %s\n", corner, label, $$1; found++ } \
+	    END { if (found == 0) { print "eco timing: FAIL no slack in the " corner " report"; exit 1 } }' \
+	    $(5)/$$corner.log || exit 1; \
+	done
+endef
 
 # Time the edits on the routed top before routing them, one corner a session
 eco-estimate:
-	@test -s $(TOP_RESULTS)/6_final.odb || { echo "eco estimate: $(TOP_RESULTS)/6_final.odb is missing"; exit 1; }
-	mkdir -p $(ECO_LAYOUT_DIR)/estimate
-	for corner in SS FF; do \
-	  CORNER_LIBS="$$(echo '$(CORNER_LIBS)' | sed "s/@/$$corner/g") $(TOP_RAMS) $(SLICE_RESULTS)/ipe_slice_$$([ $$corner = SS ] && echo slow || echo fast).lib" \
-	  ECO_DB_IN=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  ECO_WORK=$(ECO_LAYOUT_DIR)/estimate ECO_CORNER=$$corner ECO_EDITS=$(ECO_EDITS) ECO_WIRE_CAP=$(ECO_WIRE_CAP) \
-	  ECO_ENDPOINTS="$(ECO_ESTIMATE_ENDPOINTS)" ECO_PORTS="$(ECO_ESTIMATE_PORTS)" ECO_THROUGH="$(ECO_ESTIMATE_THROUGH)" \
-	  PLATFORM_DIR=$(PNR_PLATFORM) $(PNR_EXE) -exit -threads $(PNR_THREADS) $(SPARE_ECO_ROOT)/flow/scripts/spare_eco_estimate.tcl \
-	    > $(ECO_LAYOUT_DIR)/estimate/$$corner.log 2>&1 || { tail -5 $(ECO_LAYOUT_DIR)/estimate/$$corner.log; exit 1; }; \
-	  awk -v corner=$$corner '/^spare estimate: (max|min)/ { label = $$0; sub(/^spare estimate: /, "", label) } \
-	    /slack \(/ { printf "eco estimate: %s %s slack %s\n", corner, label, $$1; found++ } \
-	    END { if (found == 0) { print "eco estimate: FAIL no slack in the " corner " report"; exit 1 } }' \
-	    $(ECO_LAYOUT_DIR)/estimate/$$corner.log || exit 1; \
-	done
+	$(call eco_timing,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.sdc,$(TOP_RESULTS)/6_final.spef,$(ECO_EDITS),$(ECO_LAYOUT_DIR)/estimate)
+
+# Time the same paths on the change's routed and extracted layout
+eco-measure:
+	$(call eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.sdc,$(ECO_RESULTS)/6_final.spef,,$(ECO_LAYOUT_DIR)/measure)
 
 eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 

@@ -1,4 +1,4 @@
-# Timing estimate of a spare edit file before routing
+# Timing of a spare edit file, estimated before routing or measured after it
 
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
@@ -20,40 +20,41 @@ read_sdc $corner_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
-puts "spare estimate: $level at $::env(ECO_CORNER), edits $::env(ECO_EDITS)"
+puts "spare estimate: $level at $::env(ECO_CORNER), edits [expr { $::env(ECO_EDITS) eq {} ? {none, routed} : $::env(ECO_EDITS) }]"
 
-# Apply the edits without routing
-source [file join [file dirname [info script]] spare_eco_edits.tcl]
-lassign [ipe_apply_spare_edits $block $level $::env(ECO_EDITS)] touched edited_insts held_insts held_nets
-
-# Give each touched net a lumped wire of its pins' half perimeter, at the signal
-# layers' capacitance, since the extracted parasitics cover none of the new branches
-set wire_cap [expr { $::env(ECO_WIRE_CAP) }]
-set dbu [$block getDbUnitsPerMicron]
-foreach name [lsort [dict keys $touched]] {
-  set net [$block findNet $name]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if { !$found } {
-      set box [[$iterm getInst] getBBox]
-      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+# Apply the edits without routing, and give each touched net a lumped wire of its
+# pins' half perimeter at the signal layers' capacitance, since the extracted
+# parasitics cover none of the new branches
+if { $::env(ECO_EDITS) ne "" } {
+  source [file join [file dirname [info script]] spare_eco_edits.tcl]
+  lassign [ipe_apply_spare_edits $block $level $::env(ECO_EDITS)] touched edited_insts held_insts held_nets
+  set wire_cap [expr { $::env(ECO_WIRE_CAP) }]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        set box [[$iterm getInst] getBBox]
+        set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+      lappend xs $x
+      lappend ys $y
     }
-    lappend xs $x
-    lappend ys $y
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr { ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu) }]
+    set_load [expr { $span * $wire_cap }] [get_nets $name]
+    puts [format "spare estimate: net %-20s span %7.2f um wire %6.2f fF" $name $span [expr { $span * $wire_cap }]]
   }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set span [expr { ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu) }]
-  set_load [expr { $span * $wire_cap }] [get_nets $name]
-  puts [format "spare estimate: net %-20s span %7.2f um wire %6.2f fF" $name $span [expr { $span * $wire_cap }]]
 }
 
 # Report each endpoint that the edits reach
