@@ -132,3 +132,10 @@ test-compare-layers:
 	$(LAYER_COMPARE) --eco $(LAYER_CASES)/moved_m2.def
 	$(call expect_failure,test-compare-layers-frozen,$(LAYER_COMPARE) --eco $(LAYER_CASES)/moved_m6.def,frozen layers changed: M5 V5 M6)
 	$(call expect_failure,test-compare-layers-missing,$(LAYER_COMPARE) --eco $(LAYER_CASES)/missing.def,cannot read DEF)
+
+.PHONY: image-eco
+
+# Draw the change's cells and wires over the routed top, for the run record
+image-eco:
+	$(PYTHON_EXE) $(SPARE_ECO_ROOT)/scripts/eco_picture.py --def $(ECO_RESULTS)/6_final.def --edits $(ECO_EDITS) \
+	  --lef $(TOP_LEFS) --out $(SPARE_ECO_ROOT)/doc/eco2_change.png
