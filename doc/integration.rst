@@ -742,14 +742,15 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of each level from its routed layout
-into ``build/views/ipe_slice`` and ``build/views/ipe_top`` and checks them.
+into ``build/views/ipe_slice`` and ``build/views/ipe_top``, and those of the
+release 2.1 top into ``build/views/ipe_top_eco2``, and checks them.
 Each folder holds a manifest (``manifest.txt``) that names the layout and the
 commit that the views were written from. It lists every file with its size
 and SHA-256, the result of each check, the insertion delay at the register
 clock pins and the traced scan chains. Take the views only from a manifest
 whose result is PASS and whose layout is the one named in these notes.
 
-.. list-table:: Views of each level (LEVEL is ``ipe_slice`` or ``ipe_top``)
+.. list-table:: Views of each level (LEVEL is ``ipe_slice``, ``ipe_top`` or ``ipe_top_eco2``)
    :header-rows: 1
 
    * - View
@@ -789,7 +790,41 @@ them while ``scan_mode`` is 0, so the functional models of ``ipe_top`` carry
 arcs to ``scan_out``. Those arcs are pessimistic, and you can disregard them
 in functional timing. The outputs that are tied to constants carry no arcs in
 the models. They are ``result_data`` bits 31:29 and 63:50, ``s_axi_bresp[0]``,
-``s_axi_rresp[0]`` and ``s_axi_rdata`` bits 15:11 and 31:29.
+``s_axi_rresp[0]`` and ``s_axi_rdata`` bits 15:11 and 31:29. In release 2.1,
+``result_data[29]`` carries ``older`` and has arcs like the other result bits.
+
+Release 2.1's top has the same files as ``ipe_top``, named ``ipe_top_eco2``,
+and the cell inside is still ``ipe_top``. Its checks are those of ``ipe_top``
+but for the start checks below. Its views are
+written from the change's final layout in
+``build/pnr/ipe_top/results/asap7/ipe_top/eco2``, and the equivalence check
+proves its routed netlist against the patched RTL and package in
+``build/eco/src/rtl``. The slice views are release 2.0's.
+``ipe_top_eco2_synth.v`` is the patched RTL synthesized anew for the
+equivalence check, and the layout holds none of its cells.
+
+Because release 2.1 is a change of metal and vias only, its layout started
+from the routed release 2.0 top and not from a synthesized netlist. Its
+manifest therefore holds it to the views of ``ipe_top`` in place of the check
+that a layout started from ``synth.v``:
+
+.. list-table:: Start checks of release 2.1
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - ``layout-start``
+     - ``ipe_top_eco2.def`` equals ``ipe_top.def`` in every section but the
+       nets (outline, rows, tracks, vias, rules, components with their
+       places, pins, blockages and supply nets), and every net whose
+       connections the change keeps has the same wires
+   * - ``netlist-cells``
+     - ``ipe_top_eco2_final.v`` has the ports of ``ipe_top_final.v`` and
+       exactly its instances, each with the same master, so that only
+       connections differ
+
+The start checks read the views of ``ipe_top``, which ``make views`` writes
+first. Take the change's views only when both manifests pass.
 
 Sign-off status
 ---------------

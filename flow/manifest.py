@@ -199,6 +199,89 @@ def spef_comparison(first, second):
             f" {totals_text}, because the extraction follows the libraries loaded.")
 
 
+def def_content(path):
+    """Lines of each section of a DEF but NETS, and each net's connections and a hash of its statement."""
+    sections, nets = {"header": []}, {}
+    section, statement = "header", []
+    with open(path) as stream:
+        for line in stream:
+            text = line.strip()
+
+            # Leave out comments, which name the version of the writer
+            if not text or text.startswith("#"):
+                continue
+            if section == "header" and (text == "PROPERTYDEFINITIONS" or re.fullmatch(r"[A-Z]+ \d+ ;", text)):
+                section = text.split()[0]
+                if section != "NETS":
+                    sections.setdefault(section, []).append(text)
+            elif text == f"END {section}":
+                if section != "NETS":
+                    sections[section].append(text)
+                section = "header"
+            elif section == "NETS":
+                statement.append(text)
+                if text.endswith(";"):
+                    whole = " ".join(statement)
+                    head = re.split(r" \+ ", whole, maxsplit=1)[0]
+                    connections = frozenset(re.findall(r"\( (\S+) (\S+) \)", head))
+                    nets[statement[0].split()[1]] = (connections, hashlib.sha256(whole.encode()).hexdigest())
+                    statement = []
+            else:
+                sections[section].append(text)
+    return sections, nets
+
+
+def layout_start(base, change):
+    """Hold a metal-only change's DEF to the DEF of the layout it started from."""
+    relation = f"{Path(change).name} against {relative(base)}"
+    ours, our_nets = def_content(change)
+    theirs, their_nets = def_content(base)
+    for name in dict.fromkeys([*theirs, *ours]):
+        mine, other = ours.get(name, []), theirs.get(name, [])
+        if mine != other:
+            line = next((index for index, (first, second) in enumerate(zip(mine, other)) if first != second),
+                        min(len(mine), len(other)))
+            shown = (mine + ["(end of section)"])[line]
+            return "FAIL", f"{relation}: {name} differs at its line {line + 1}, {shown[:120]}"
+    kept = [name for name in their_nets if name in our_nets and our_nets[name][0] == their_nets[name][0]]
+    moved = [name for name in kept if our_nets[name][1] != their_nets[name][1]]
+    if moved:
+        return "FAIL", (f"{relation}: {len(moved)} nets keep their connections but not their wires,"
+                        f" first {moved[0]}")
+    changed = len([name for name in their_nets if name in our_nets]) - len(kept)
+    added = len(our_nets.keys() - their_nets.keys())
+    removed = len(their_nets.keys() - our_nets.keys())
+    return "PASS", (f"{relation}: every section but the nets is equal, and {len(kept)} nets keep their"
+                    f" connections and wires; {changed} nets changed connections, {added} are new and"
+                    f" {removed} removed")
+
+
+def netlist_cells(base, change, design):
+    """Hold a metal-only change's netlist to the instances and masters of the netlist it started from."""
+    relation = f"{Path(change).name} against {relative(base)}"
+    modules = [netlist.read(Path(path)) for path in (change, base)]
+    if any(design not in found for found in modules):
+        return "FAIL", f"{relation}: a netlist has no module {design}"
+    ours, theirs = (found[design] for found in modules)
+    if ours.ports != theirs.ports or any(ours.directions.get(port) != theirs.directions.get(port)
+                                         or ours.ranges.get(port) != theirs.ranges.get(port) for port in ours.ports):
+        return "FAIL", f"{relation}: the ports of {design} differ"
+    mine = {instance.name: instance for instance in ours.instances}
+    other = {instance.name: instance for instance in theirs.instances}
+    missing, extra = sorted(other.keys() - mine.keys()), sorted(mine.keys() - other.keys())
+    if missing or extra:
+        first = f"first {missing[0]} missing" if missing else f"first {extra[0]} added"
+        return "FAIL", f"{relation}: {len(missing)} instances missing and {len(extra)} added, {first}"
+    masters = [name for name in other if mine[name].cell != other[name].cell]
+    if masters:
+        name = masters[0]
+        return "FAIL", (f"{relation}: {len(masters)} instances have another master, first {name}"
+                        f" ({mine[name].cell} against {other[name].cell})")
+    rewired = [name for name in other if mine[name].pins != other[name].pins]
+    return "PASS", (f"{relation}: the same ports and {len(other)} instances with the same masters,"
+                    f" {len(rewired)} of them connected otherwise")
+
+
 def relative(path):
     return str(path).replace(f"{Path.cwd()}/", "")
 
@@ -297,6 +380,20 @@ def write(arguments):
             checks.append(("layout-netlist", "PASS", f"{Path(layout_netlist).name} of the layout equals {relative(synth_netlist)}"))
         else:
             checks.append(("layout-netlist", "FAIL", f"{relative(layout_netlist)} of the layout differs from {relative(synth_netlist)}"))
+
+    # Check that a metal-only change started from the layout and netlist named
+    if arguments.start_def:
+        checks.append(("layout-start", *layout_start(*arguments.start_def)))
+    if arguments.start_netlist:
+        checks.append(("netlist-cells", *netlist_cells(*arguments.start_netlist, arguments.design or level)))
+    if arguments.start_def or arguments.start_netlist:
+        base = relative(Path((arguments.start_def or arguments.start_netlist)[0]).parent)
+        text = (f"This level is a metal-only change of the routed layout whose views are in {base}, so its layout"
+                f" started from that database and not from a synthesized netlist. Its DEF must equal that"
+                f" layout's DEF in every section but the nets, and every net whose connections it keeps must"
+                f" keep its wires. Its final netlist must have the ports and instances of that layout's final"
+                f" netlist, each instance with the same master, so that only connections differ.")
+        lines += ["Start", *wrap(text, "  ", "  "), ""]
 
     # List the files
     manifest = Path(arguments.out)
@@ -427,6 +524,11 @@ def main():
     command.add_argument("--layout", required=True)
     command.add_argument("--stamp", required=True)
     command.add_argument("--layout-netlist", nargs=2, metavar=("LAYOUT", "SYNTH"))
+    command.add_argument("--start-def", nargs=2, metavar=("BASE", "DEF"),
+                         help="DEF of the layout that a metal-only change started from, and the change's DEF")
+    command.add_argument("--start-netlist", nargs=2, metavar=("BASE", "NETLIST"),
+                         help="final netlist of that layout, and the change's final netlist")
+    command.add_argument("--design", help="module of the netlists, the level by default")
     command.add_argument("--order", nargs=2, action="append", default=[], metavar=("EARLIER", "LATER"))
     command.add_argument("--checks", nargs="+", default=[])
     command.add_argument("--same", nargs=2, action="append", default=[], metavar=("FILE", "VIEW"))
