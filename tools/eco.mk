@@ -5,7 +5,7 @@ ECO_SYNTH := $(ECO_DIR)/synth
 .PHONY: eco synth-eco eco-finish eco-netlist eco-equiv eco-checks eco-project-checks eco-flat-timing eco-clock-tree-report
 
 # The change from a checkout whose release 2.0 layouts are built
-eco: eco-src synth-eco eco-layout eco-finish eco-netlist eco-layers
+eco: eco-src synth-eco eco-layout eco-finish eco-netlist eco-layers $(ECO_HINTS)/stages/ladder.txt
 
 synth-eco: $(ECO_SYNTH)/synth.v
 
