@@ -1062,6 +1062,57 @@ SS. The block's worst static drop is at most 0.43% + 1.86% = 2.29% of the
 supply. Where the sections above give a figure of release 1.0 (the closing
 run, the scan chains, the insertion delay), release 2.0's is the one here.
 
+Release 2.1
+-----------
+
+Release 2.1 is revision 3 of the design, made on the taped-out release 2.0 by
+metal and vias alone. Result bit 29 carries ``older``, and ``ID`` reads
+0x1FE0_0003 (the interface, sections Result word and Register map). Nothing
+else changes at the ports or in the registers.
+
+For firmware, ``older`` answers whether a run older than the selected one also
+has a non-zero count and a positive Bloom block. With ``hit`` 1 and ``nopage``
+1, ``older`` 0 means that no older run remains to be searched, so you can stop
+without scanning ``mask``. ``older`` is 0 whenever ``hit`` is 0 and for run 7.
+Read ``ID`` to learn whether bit 29 is ``older`` (revision 3) or reserved
+(revisions 1 and 2).
+
+What changes
+~~~~~~~~~~~~
+
+Only the top changes. The slices, their layout and every slice view are
+release 2.0's, and so are the top's outline, pins, pin order, placement,
+clock tree, power grid and bumps. Take the top's views from
+``build/views/ipe_top_eco2`` and keep every slice view of release 2.0.
+
+.. list-table:: Release 2.1 against release 2.0, top only
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+   * - Cells
+     - none added, removed, moved or resized; fill unchanged
+   * - Spares used
+     - 21 of clusters c38, c46 (``older``) and c01 (``ID`` bit 0): 20 gates
+       and the scan flop ``spare_c38_flop``, which holds ``older``. The tie
+       cell that drove ``result_data[29]`` now drives a net of its own with
+       no load
+   * - Nets
+     - 20 new and 21 with changed connections, routed on M2 to M4 (the
+       router's pin access also draws M1 and V1); no other net rerouted
+   * - Mask layers that change
+     - M1, V1, M2, V2, M3, V3 and M4; V4 and every layer above it are
+       release 2.0's, and so are the base layers
+   * - Scan chains
+     - unchanged, ``spare_c38_flop`` stays in top chain 0
+   * - ``result_data[29]``
+     - driven from the spare flop through one inverter, in place of its tie
+       cell, and timed in the top's models like the other result bits
+
+``older`` is registered with the rest of the result word, so its latency and
+its handshake are those of the other fields. The picture
+``doc/eco2_change.png`` shows the change's cells and wires.
+
 Not delivered
 -------------
 

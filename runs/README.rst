@@ -634,6 +634,15 @@ something.
      - 4
      - 0
      - 380.11 x 494.10
+   * - top 62 ECO 2
+     - 29,868
+     - GDS, release 2.1
+     - +7.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 380.11 x 494.10
 
 Slice utilization at the floorplan is 62.0% to 62.1% in every slice run. The
 top's utilization, with the slices counted as macros, is 80% up to run 8 and
@@ -667,6 +676,10 @@ Slices 12 to 14 and tops 61 and 62 carry the spare cells of release 2.0
 report at routing, since the sign-off command did not run on them, and so is
 slice 12's hold. Slice 13 and 14 and top 62 are the sign-off command's, top 62
 after its timing ECO at a 20 ps margin.
+Top 62 ECO 2 is the metal-only change of release 2.1 on the routed top 62,
+not a new layout. Its netlist count is that of the patched RTL's synthesis,
+which the layout does not take, and its overflow that of the incremental
+global route of the 41 touched nets (``top_eco2.rst``).
 
 Records
 -------
@@ -718,4 +731,10 @@ Records
   and mixes that the plan review changed, and the top's timing ECO margin.
 * ``spare_eco_trial.rst``: a metal-only change on the spares of each routed
   level, held to its start by the frozen check.
+* ``top_eco2.rst``: the metal-only change of release 2.1 (``older`` and
+  ``ID`` revision 3): the gate-level patch and its plan, the estimated and
+  measured paths, the frozen figures, the mask layers changed and the slack
+  before and after.
+* ``top_eco2_bench.rst``: the revision 3 testbench and model, their directed
+  results and the runs of the change's function checks.
 * ``release_2_0.rst``: release 2.0 against release 1.0, and its release runs.

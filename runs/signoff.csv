@@ -30,3 +30,19 @@ ipe_top,setup_slack_ns,0.007649
 ipe_top,synth_cells,29814
 ipe_top,timed_endpoints,34616
 ipe_top,wire_length_um,872167.937
+ipe_top_eco2,bench_latency_cycles,55
+ipe_top_eco2,bench_lookups_per_kcycle,1000
+ipe_top_eco2,bench_search_step_cycles,4
+ipe_top_eco2,cell_area_um2,6577.957
+ipe_top_eco2,core_area_um2,187810.375
+ipe_top_eco2,die_area_um2,187810.375
+ipe_top_eco2,excepted_endpoints,124
+ipe_top_eco2,exceptions,10
+ipe_top_eco2,hold_slack_ns,0.004726
+ipe_top_eco2,max_delays_ns,0.714
+ipe_top_eco2,period_ns,0.714
+ipe_top_eco2,power_mw,466.617
+ipe_top_eco2,setup_slack_ns,0.007656
+ipe_top_eco2,synth_cells,29868
+ipe_top_eco2,timed_endpoints,34616
+ipe_top_eco2,wire_length_um,872875.779

@@ -194,9 +194,170 @@ tool's register search (mode replace with free registers). The flop holds the
 register's value in the same sense, so the search needs no complement, and
 its QN is inverted before the pin.
 
+That plan did not hold for the project's check (section Runs below). The
+register search found no relation on its own, so ``make eco-equiv`` gives the
+search the pairing as a hint: ``eco/ipe_top_eco2_pairs.txt`` names
+``spare_c38_flop`` for ``u_result_out.older_q``, and the hint folder is the
+patched RTL's synthesis stages with that flop in the register's row, through
+pin QN in the inverted sense, as the synthesized register has it. A hint is
+not believed, so the proof still shows the pair equal; a pair that names no
+register of the stages stops the step.
+
 Goals
 -----
 
 Set from the edit file before the first run, in signoff/ipe_top_eco2.toml:
 no cell added, removed, resized or moved, and ``nets_rerouted`` at most 40,
 the nets that the edits create (19) or touch (21).
+
+Runs
+----
+
+The first run of ``make eco-layout`` gave the detailed router the change's
+range as its own (``-top_routing_layer M4``). It took every untouched wire
+above M4 for a violation:
+
+::
+
+   spare eco: 10631 untouched nets rerouted
+   spare eco: router violations 71897, route 16.2 s
+   [ERROR FLW-0983] The router left 71897 violations.
+
+The range now goes to the global router alone (``set_routing_layers``), and
+the detailed router keeps the top's range and follows the change's guides. The
+second run routed the touched nets in 1.6 s with no violation and rerouted no
+other net.
+
+The first frozen check then counted one removed cell with every other figure
+at its goal. The edit had disconnected the tie cell ``_51914__9`` that drove
+``result_data[29]``, and a cell with no connection drops out of the netlist
+that the check reads. The tie cell now drives a net of its own
+(``result_data29_tie``), which has no load and no wire, so the goal stands
+unchanged and ``nets_rerouted`` stays 40:
+
+::
+
+   cells_added 0, cells_removed 1, cells_resized 0, cells_moved 0, nets_rerouted 40   (first run)
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 40   (tie cell on its own net)
+
+The project's equivalence check gave no answer on the first try (exit 2, "no
+relation between the registers was found"), with the hints of the patched
+RTL's synthesis and also with release 2.0's. The hints pair each RTL register
+with a flop of the synthesized netlist, and ``u_result_out.older_q`` was paired
+with a flop that the layout does not have. ``make eco-equiv`` now names
+``spare_c38_flop`` in that row (``eco/ipe_top_eco2_pairs.txt``), and the proof
+passes. The sign-off command's own ``equiv`` and ``rtl`` checks paired the
+spare flop unaided.
+
+Layers
+------
+
+``make eco-layers`` compares the DEFs of release 2.0 and the change, shape by
+shape on each layer:
+
+.. list-table:: Shapes that differ from release 2.0 (the change built at commit 8879582)
+   :header-rows: 1
+
+   * - Layer
+     - Added
+     - Removed
+   * - M1, V1
+     - 90, 90
+     - 75, 75
+   * - M2, V2
+     - 444, 173
+     - 242, 52
+   * - M3, V3
+     - 481, 129
+     - 122, 16
+   * - M4
+     - 204
+     - 28
+   * - V4 to M9
+     - 0
+     - 0
+
+Seven masks change: M1, V1, M2, V2, M3, V3 and M4. The M1 and V1 shapes are
+the router's pin access at the reconnected pins. The sign-off command's frozen
+check agrees, with no change on ``base_layers`` or on V4 to M9.
+
+Timing
+------
+
+.. list-table:: New paths measured on the change's routed layout (``make eco-measure``), ps
+   :header-rows: 1
+
+   * - Path
+     - SS setup, estimate
+     - SS setup, measured
+     - FF hold, estimate
+     - FF hold, measured
+   * - ``result_ready`` to spare_c38_flop/D through the enable
+     - +38.2
+     - +34.6
+     - +25.7
+     - +27.5
+   * - reorder queue to spare_c38_flop/D through ``older``
+     - +42.4
+     - +62.0
+     - n/a
+     - n/a
+   * - spare_c38_flop to ``result_data[29]``
+     - +109.1
+     - +94.2
+     - +44.4
+     - +59.7
+   * - ``read_*_q`` to ``s_axi_rdata[0]``
+     - +279.5
+     - +295.8
+     - +79.3
+     - +75.8
+
+The routes of the ``older`` path came out shorter than the half perimeters
+that the estimate gave its bounced nets, and the output path longer, since
+``result_data[29]`` runs 114 um on M2 to M4 to the west pin. At FF the setup
+slack of every new path is above +160 ps, and at SS the hold slack above
++60 ps.
+
+The sign-off command's slack, clocks and electrical checks on the change
+(partial run, out folder ``build/signoff_runs/eco2_timing``) passed. The
+top's worst paths are release 2.0's, which the change does not touch:
+
+.. list-table:: Worst slack before and after, ps (sign-off command)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, 2.0
+     - Setup, 2.1
+     - Hold, 2.0
+     - Hold, 2.1
+   * - func SS
+     - +7.6
+     - +7.7
+     - +32.5
+     - +32.5
+   * - func TT
+     - +107.7
+     - +107.7
+     - +19.3
+     - +19.3
+   * - func FF
+     - +150.4
+     - +150.4
+     - +7.3
+     - +7.3
+   * - shift SS
+     - +4766.6
+     - +4766.5
+     - +32.5
+     - +32.5
+   * - shift FF
+     - +4866.5
+     - +4866.4
+     - +4.7
+     - +4.7
+
+Port skew stays 19.1 ps and clock skew 52.6 ps as the command measures them.
+The project's clock tree report gives ``core_clk`` 25.3 ps of skew at SS and
+477.2 ps mean insertion, and flat timing with the four slices +8.5 ps setup
+at SS and +9.5 ps hold at FF.
