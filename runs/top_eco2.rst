@@ -255,7 +255,7 @@ Layers
 ``make eco-layers`` compares the DEFs of release 2.0 and the change, shape by
 shape on each layer:
 
-.. list-table:: Shapes that differ from release 2.0 (the change built at commit 8879582)
+.. list-table:: Shapes that differ from release 2.0 (the change built at commit c0b35b0)
    :header-rows: 1
 
    * - Layer
