@@ -2,7 +2,7 @@ Top, release 2.1: bench and model at revision 3
 ================================================
 
 Revision 3 makes result bit 29 ``older`` (1 when a bit of ``mask`` above bit
-``run`` is 1) and sets ``ID`` to 0x1FE0_0003 (doc/interface.rst, sections Result
+``run`` is 1) and sets ``ID`` to 0x1FE0_0003 (the interface specification, sections Result
 word and Register map). The bench and the model of the change are two patches
 that ``make eco-src`` applies next to the RTL patch: eco/ipe_top_eco2_bench.patch
 (tb/) and eco/ipe_top_eco2_model.patch (model/). They were written from the
