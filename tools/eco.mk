@@ -1,6 +1,8 @@
 # Release 2.1 change of the top: synthesis of the patched RTL by gatesyn, the layout's finish by laypnr
 
 ECO_SYNTH := $(ECO_DIR)/synth
+ECO_PAIRS := eco/ipe_top_eco2_pairs.txt
+ECO_HINTS := $(ECO_DIR)/hints
 
 .PHONY: eco synth-eco eco-finish eco-netlist eco-equiv eco-checks eco-project-checks eco-flat-timing eco-clock-tree-report
 
@@ -51,8 +53,6 @@ eco-netlist:
 # The synthesis stages as eqcheck's hints, each new register's row naming the spare
 # flop that holds it, since the spare keeps its own name and the search finds no
 # relation between the registers without it
-ECO_PAIRS = eco/ipe_top_eco2_pairs.txt
-ECO_HINTS = $(ECO_DIR)/hints
 
 $(ECO_HINTS)/stages/ladder.txt: $(ECO_SYNTH)/synth.v $(ECO_PAIRS)
 	rm -rf $(ECO_HINTS)
