@@ -44,5 +44,5 @@ ipe_top_eco2,period_ns,0.714
 ipe_top_eco2,power_mw,466.617
 ipe_top_eco2,setup_slack_ns,0.007656
 ipe_top_eco2,synth_cells,29868
-ipe_top_eco2,timed_endpoints,34616
+ipe_top_eco2,timed_endpoints,34620
 ipe_top_eco2,wire_length_um,872875.779

@@ -361,3 +361,24 @@ Port skew stays 19.1 ps and clock skew 52.6 ps as the command measures them.
 The project's clock tree report gives ``core_clk`` 25.3 ps of skew at SS and
 477.2 ps mean insertion, and flat timing with the four slices +8.5 ps setup
 at SS and +9.5 ps hold at FF.
+
+DRC, LVS and the rest of the sign-off
+-------------------------------------
+
+The change's whole sign-off and its release run are in ``release_2_1.rst``.
+LVS passed (7 of 7): the kit has no LVS deck, and the command traces the GDS's
+metal and vias to the cells' pins, the slices by their LEF pins. DRC passed
+(3 of 3) with the command's stock markers left unjudged. The DRC deck ran on
+390 of the die's 1,950 windows of 10 um, which the seed draws, and it was not
+established whether the windows of the change were among them. The router's
+rule check, which the command runs on every wire of the die, found no marker,
+the change's wires included. The antenna check does not apply on this kit.
+
+Not run
+-------
+
+- No timing of the spare flop's capture of ``older`` in scan capture mode,
+  which no mode constrains, as for every register.
+- No DRC draw aimed at the change's windows (above).
+- The release 2.0 mutants at other seeds and the change's are compared in
+  ``top_eco2_bench.rst``; no seed other than the configured one runs in CI.
