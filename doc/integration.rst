@@ -1113,6 +1113,19 @@ clock tree, power grid and bumps. Take the top's views from
 its handshake are those of the other fields. The picture
 ``doc/eco2_change.png`` shows the change's cells and wires.
 
+Sign-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change was signed off with its own configuration (``ipe_top_eco2``), whose
+limits are the top's, in the release run of release 2.1 (the run records,
+section Release 2.1): SIGNOFF PASS in 31 checks, with the release bars. Its
+frozen check held it to the routed release 2.0 top with the base layers,
+placement, clock tree, ports, pins and outline kept, and V4 and every layer
+above it unchanged. The top's worst setup and hold are release 2.0's (+7.7 ps
+at SS, +4.7 ps at FF), the new paths have at least +34.6 ps of setup at SS and
++27.5 ps of hold at FF, and power and drop are unchanged. Where the Release
+2.0 section gives a figure of the top, it holds for release 2.1 too.
+
 Not delivered
 -------------
 
