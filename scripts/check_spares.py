@@ -385,7 +385,7 @@ class Checker:
         if self.edits is not None and uses and name not in self.used.get(cluster, ()):
             self.fail("edits", f"{name} is in use in the DEF ({uses[0]}) but the edit file does not name it")
 
-    # Connectivity helpers
+    # Connectivity lookups
 
     def drivers(self, net):
         found = []
