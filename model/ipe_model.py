@@ -17,8 +17,10 @@ WORD_MASK = (1 << 64) - 1
 CRC32C_POLY = 0x82F63B78
 CRC32_POLY = 0xEDB88320
 
-# ID of each revision; revision 2, the default, refuses a run count above MAX_COUNT
-ID_VALUES = {1: 0x1FE00001, 2: 0x1FE00002}
+# ID of each revision; revisions 2 and 3 refuse a run count above MAX_COUNT, and
+# revision 3, the default (releases 2.1 and 3.0), gives older in bit 29 of the result word
+ID_VALUES = {1: 0x1FE00001, 2: 0x1FE00002, 3: 0x1FE00003}
+OLDER_FROM = 3
 ADDR_ID = 0x000
 ADDR_CONFIG = 0x004
 ADDR_RUN_BASE = 0x100
@@ -122,12 +124,18 @@ def fence_search(fence_at, base, count, key):
 
 # Result word
 
-def pack_result(tag, page, run, hit, nopage, mask, seq, slice_index):
+def older_runs(mask, run):
+    """1 when a bit of mask above bit run is 1: an older run is also positive."""
+    return int((mask & 0xFF) >> (run & 0x7) >> 1 != 0)
+
+
+def pack_result(tag, page, run, hit, nopage, mask, seq, slice_index, older=0):
     word = tag & 0xFFFF
     word |= (page & 0xFF) << 16
     word |= (run & 0x7) << 24
     word |= int(bool(hit)) << 27
     word |= int(bool(nopage)) << 28
+    word |= int(bool(older)) << 29
     word |= (mask & 0xFF) << 32
     word |= (seq & 0xFF) << 40
     word |= (slice_index & 0x3) << 48
@@ -141,7 +149,8 @@ def unpack_result(word):
         "run": (word >> 24) & 0x7,
         "hit": (word >> 27) & 1,
         "nopage": (word >> 28) & 1,
-        "reserved_low": (word >> 29) & 0x7,
+        "older": (word >> 29) & 1,
+        "reserved_low": (word >> 30) & 0x3,
         "mask": (word >> 32) & 0xFF,
         "seq": (word >> 40) & 0xFF,
         "slice": (word >> 48) & 0x3,
@@ -240,7 +249,7 @@ class Slice:
 
 class IpeModel:
 
-    def __init__(self, strict=False, engines=ENGINES, revision=2):
+    def __init__(self, strict=False, engines=ENGINES, revision=3):
         if revision not in ID_VALUES:
             raise ValueError(f"no revision {revision}")
         self.revision = revision
@@ -319,7 +328,7 @@ class IpeModel:
         if strobe & 0x8:
             count = (count & 0x0FF) | (((data >> 24) & 0x1) << 8)
 
-        # revision 1 stores an oversized count as MAX_COUNT, revision 2 refuses it
+        # revision 1 stores an oversized count as MAX_COUNT, revisions 2 and 3 refuse it
         if count > MAX_COUNT and self.revision >= 2:
             return SLVERR
         slice_state.base[run] = base
@@ -333,7 +342,9 @@ class IpeModel:
         h1, h2 = key_hash(key)
         slice_index = shard(h1)
         hit, run, page, nopage, mask, steps = self.slices[slice_index].lookup(key, h1, h2)
-        word = pack_result(tag, page, run, hit, nopage, mask, seq, slice_index)
+        # revisions 1 and 2 keep bit 29 reserved at 0
+        older = older_runs(mask, run) if self.revision >= OLDER_FROM else 0
+        word = pack_result(tag, page, run, hit, nopage, mask, seq, slice_index, older)
         return word, steps
 
     def lookup_ready(self):
