@@ -28,7 +28,7 @@ def main():
     parser = argparse.ArgumentParser(description="hold a flow stage report to the pending list")
     parser.add_argument("report", help="JSON written by flow/scripts/flow_report.tcl")
     parser.add_argument("--level", required=True)
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--drc", type=int, help="router violations of the routed stage")
     args = parser.parse_args()
 

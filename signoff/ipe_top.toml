@@ -118,5 +118,5 @@ reason = "the register map ignores write data outside the base and count fields 
 
 [[allow]]
 what = "constant_output"
-names = ["result_data[29]", "result_data[30]", "result_data[31]", "result_data[50]", "result_data[51]", "result_data[52]", "result_data[53]", "result_data[54]", "result_data[55]", "result_data[56]", "result_data[57]", "result_data[58]", "result_data[59]", "result_data[60]", "result_data[61]", "result_data[62]", "result_data[63]", "s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[11]", "s_axi_rdata[12]", "s_axi_rdata[13]", "s_axi_rdata[14]", "s_axi_rdata[15]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
+names = ["result_data[30]", "result_data[31]", "result_data[50]", "result_data[51]", "result_data[52]", "result_data[53]", "result_data[54]", "result_data[55]", "result_data[56]", "result_data[57]", "result_data[58]", "result_data[59]", "result_data[60]", "result_data[61]", "result_data[62]", "result_data[63]", "s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[11]", "s_axi_rdata[12]", "s_axi_rdata[13]", "s_axi_rdata[14]", "s_axi_rdata[15]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
 reason = "reserved bits of the result word and of every register, and the low bit of the AXI responses, which OKAY and SLVERR both leave at 0"
