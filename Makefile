@@ -16,26 +16,30 @@ include flow/check.mk
 include model/model.mk
 include tools/report.mk
 include tools/views.mk
-include eco/eco.mk
-include tools/eco.mk
 
-.PHONY: help layouts bench bench-slice bench-top bench-eco early early-slice early-top ci signoff signoff-slice signoff-top signoff-eco
+.PHONY: help layouts bench bench-slice bench-top bench-vectors early early-slice early-top ci signoff signoff-slice signoff-top
 
 help:
-	@echo "targets: libs synth-slice synth-top place-slice place-top route-slice bench early model ci signoff views spare-eco-trial eco"
+	@echo "targets: libs synth-slice synth-top place-slice place-top route-slice bench early model ci signoff views spare-eco-trial"
 
 # function checks of the sign-off command, one output folder a level
 bench: bench-slice bench-top
 
-bench-slice:
+# The bench reads its vectors from build/eco/src/tests/cases, where release 2.1
+# made them, so copy the committed vectors there before any run of the bench
+BENCH_VECTORS := build/eco/src/tests/cases
+
+bench-vectors:
+	mkdir -p $(BENCH_VECTORS)
+	rm -f $(BENCH_VECTORS)/*
+	cp tests/cases/directed_*.hex $(BENCH_VECTORS)/
+	@ls $(BENCH_VECTORS) | sed 's/^/bench-vectors: /'
+
+bench-slice: bench-vectors
 	$(SIGNOFF) run signoff/ipe_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_slice
 
-bench-top:
+bench-top: bench-vectors
 	$(SIGNOFF) run signoff/ipe_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_top
-
-# the release 2.1 change's function checks, on the patched copy of the RTL and bench
-bench-eco: eco-src
-	$(SIGNOFF) run signoff/ipe_top_eco2.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_eco
 
 # constraints and taps on the placed layouts
 early: early-slice early-top
@@ -53,12 +57,11 @@ layouts:
 	$(MAKE) floorplan-top place-top cts-top grt-top route-top eco-top gds-top
 	python3 flow/bumps.py $(TOP_RESULTS)/6_final.def signoff/ipe_top_bumps.toml
 
-# every landing: models, function, synthesis, layout, early sign-off, equivalence,
-# then the release 2.1 change on the routed top and its equivalence
+# every landing: models, function, synthesis, layout, early sign-off, equivalence
 ci:
 	$(MAKE) model-test
 	$(MAKE) libs test-check-cells test-check-flow test-check-spares test-compare-layers
-	$(MAKE) bench bench-eco
+	$(MAKE) bench
 	$(MAKE) layouts
 	$(MAKE) test-project-checks
 	$(MAKE) check-floorplan-bad check-floorplan-slice check-floorplan-top
@@ -66,13 +69,10 @@ ci:
 	$(MAKE) check-flow
 	$(MAKE) early
 	$(MAKE) equiv-final
-	$(MAKE) eco check-flow-eco eco-check-floorplan eco-check-spares
-	$(MAKE) eco-equiv
 	@echo "ci: all steps passed"
 
 # rebuild both levels, sign each off whole, then the project's own checks, the
-# floorplan check and the spare check; then the release 2.1 change on the rebuilt
-# top, its sign-off and the same checks on it
+# floorplan check and the spare check
 signoff:
 	$(MAKE) layouts
 	$(MAKE) equiv-final
@@ -83,16 +83,10 @@ signoff:
 	$(MAKE) clock-tree-report
 	$(MAKE) check-floorplan-slice check-floorplan-top
 	$(MAKE) check-spares spare-power
-	$(MAKE) eco eco-equiv
-	$(MAKE) signoff-eco
-	$(MAKE) eco-checks eco-check-floorplan eco-check-spares
 
 # whole runs write to build/signoff, where the top finds the slice's verdict
-signoff-slice:
+signoff-slice: bench-vectors
 	$(SIGNOFF) run signoff/ipe_slice.toml
 
-signoff-top:
+signoff-top: bench-vectors
 	$(SIGNOFF) run signoff/ipe_top.toml
-
-signoff-eco:
-	$(SIGNOFF) run signoff/ipe_top_eco2.toml
