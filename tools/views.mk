@@ -23,41 +23,27 @@ VIEWS_SLICE_MODEL_ff = $(SLICE_RESULTS)/ipe_slice_fast.lib
 views_macros = $(if $(filter ipe_top,$(VIEWS_DESIGN_$(1))),$(TOP_RAMS) $(VIEWS_SLICE_MODEL_$(2)),$(SLICE_RAMS))
 views_libs = $(VIEWS_CELLS_$(2)) $(call views_macros,$(1),$(2))
 
-# Design, layout, synthesis and proof of each level. The release 2.1 top is a
-# level of its own (ipe_top_eco2) whose design stays ipe_top.
+# Design, layout, synthesis and proof of each level
 VIEWS_DESIGN_ipe_slice = ipe_slice
 VIEWS_DESIGN_ipe_top = ipe_top
-VIEWS_DESIGN_ipe_top_eco2 = ipe_top
 VIEWS_LAYOUT_ipe_slice = $(SLICE_RESULTS)
 VIEWS_LAYOUT_ipe_top = $(TOP_RESULTS)
-VIEWS_LAYOUT_ipe_top_eco2 = $(ECO_RESULTS)
 VIEWS_PNR_ipe_slice = $(SLICE_WORK)
 VIEWS_PNR_ipe_top = $(TOP_WORK)
-VIEWS_PNR_ipe_top_eco2 = $(ECO_DIR)
 VIEWS_SYNTH_ipe_slice = $(SYNTH_DIR)/ipe_slice
 VIEWS_SYNTH_ipe_top = $(SYNTH_DIR)/ipe_top
-VIEWS_SYNTH_ipe_top_eco2 = $(ECO_SYNTH)
 VIEWS_RTL_ipe_slice = rtl
 VIEWS_RTL_ipe_top = rtl
-VIEWS_RTL_ipe_top_eco2 = $(ECO_SRC)/rtl
 VIEWS_PROOF_ipe_slice = equiv-final
 VIEWS_PROOF_ipe_top = equiv-final
-VIEWS_PROOF_ipe_top_eco2 = eco-equiv
-
-# eqcheck finds no relation between the new register and the spare flop that
-# holds it unless the hints pair them, so the change's proof takes the hints of
-# eco-equiv in place of the synthesis stages
-VIEWS_HINTS_ipe_top_eco2 = $(ECO_HINTS)
 
 # Netlist that each layout started from
 VIEWS_START_ipe_slice = $(SLICE_RESULTS)/1_2_yosys.v
 VIEWS_START_ipe_top = $(TOP_RESULTS)/1_2_yosys.v
 
-# The release 2.1 change was made by metal alone on the routed release 2.0 top,
-# so its layout started from no synthesized netlist. It is held to the views of
-# ipe_top instead: the same DEF outside the nets it reconnects, and the same
-# instances and masters in the final netlist.
-VIEWS_BASE_ipe_top_eco2 = ipe_top
+# A metal-only change starts from no synthesized netlist. Set VIEWS_BASE_level to
+# the level whose views it is held to instead: the same DEF outside the nets that
+# it reconnects, and the same instances and masters in the final netlist.
 views_start_check = $(if $(VIEWS_BASE_$(1)),\
   --start-def $(VIEWS_DIR)/$(VIEWS_BASE_$(1))/$(VIEWS_BASE_$(1)).def $(VIEWS_DIR)/$(1)/$(1).def \
   --start-netlist $(VIEWS_DIR)/$(VIEWS_BASE_$(1))/$(VIEWS_BASE_$(1))_final.v $(VIEWS_DIR)/$(1)/$(1)_final.v \
@@ -74,11 +60,8 @@ VIEWS_MODE_CLOCKS_ipe_top_shift = scan_clk
 VIEWS_SCAN_ipe_slice = scan-chains-slice CHECK_SLICE_NETLIST=$(VIEWS_DIR)/ipe_slice/ipe_slice_final.v
 VIEWS_SCAN_ipe_top = scan-chains-top CHECK_TOP_NETLIST=$(VIEWS_DIR)/ipe_top/ipe_top_final.v \
   CHECK_SLICE_NETLIST=$(VIEWS_DIR)/ipe_slice/ipe_slice_final.v
-VIEWS_SCAN_ipe_top_eco2 = scan-chains-top CHECK_TOP_NETLIST=$(VIEWS_DIR)/ipe_top_eco2/ipe_top_eco2_final.v \
-  CHECK_SLICE_NETLIST=$(VIEWS_DIR)/ipe_slice/ipe_slice_final.v
 VIEWS_SCAN_BENCH_ipe_slice = $(VIEWS_WORK)/ipe_slice/scan_slice/scan_shift_tb.sv
 VIEWS_SCAN_BENCH_ipe_top = $(VIEWS_WORK)/ipe_top/scan_top/scan_shift_tb.sv
-VIEWS_SCAN_BENCH_ipe_top_eco2 = $(VIEWS_WORK)/ipe_top_eco2/scan_top/scan_shift_tb.sv
 VIEWS_SCAN_BLOCKS_ipe_top = ipe_slice $(VIEWS_DIR)/ipe_slice/ipe_slice_scan.txt
 VIEWS_GDS_BLOCKS_ipe_top = --block ipe_slice=$(VIEWS_DIR)/ipe_slice/ipe_slice.gds
 
@@ -92,15 +75,11 @@ VIEWS_INPUTS_SLICE = $(VIEWS_INPUTS_ipe_slice) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SLICE_MODEL_$(corner))=views-slice) \
   $(foreach view,ipe_slice.lef ipe_slice.gds ipe_slice_final.v ipe_slice_scan.txt $(foreach corner,$(VIEWS_CORNERS),ipe_slice_$(corner).lib),$(VIEWS_DIR)/ipe_slice/$(view)=views-slice-handoff)
 VIEWS_INPUTS_ipe_top = $(call views_layout_inputs,ipe_top,gds-top,synth-top,$(VIEWS_START_ipe_top)=gds-top) $(VIEWS_INPUTS_SLICE)
-VIEWS_INPUTS_ipe_top_eco2 = $(call views_layout_inputs,ipe_top_eco2,eco-finish,synth-eco,$(ECO_RESULTS)/6_1_fill.odb=eco-layout \
-  $(TOP_RESULTS)/6_final.odb=gds-top $(ECO_SRC)/patched.txt=eco-src $(ECO_HINTS)/stages/ladder.txt=eco-equiv \
-  $(foreach view,ipe_top.def ipe_top_final.v,$(VIEWS_DIR)/ipe_top/$(view)=views-top-handoff)) $(VIEWS_INPUTS_SLICE)
 
 VIEWS_CHECKS = $(foreach corner,$(VIEWS_CORNERS),view-$(corner)) $(foreach mode,$(VIEWS_MODES),sdc-$(mode)) \
   scan-shift scan-trace supplies gds cells-synth cells-final cells-lvs libraries equivalence
 VIEWS_CHECKS_ipe_slice = $(VIEWS_CHECKS)
 VIEWS_CHECKS_ipe_top = $(VIEWS_CHECKS) $(foreach corner,$(VIEWS_CORNERS),slice-views-$(corner))
-VIEWS_CHECKS_ipe_top_eco2 = $(VIEWS_CHECKS_ipe_top)
 
 views_failed = || { tail -20 $(1); echo "views: FAIL, log in $(1)"; exit 1; }
 
@@ -239,8 +218,6 @@ VIEWS_ORDER_ipe_slice = $(call views_stage_order,ipe_slice,1_2_yosys.v:6_final.o
 VIEWS_ORDER_SLICE = $(VIEWS_ORDER_ipe_slice) \
   $(foreach corner,$(VIEWS_CORNERS),--order $(SLICE_RESULTS)/6_final.odb $(VIEWS_SLICE_MODEL_$(corner)))
 VIEWS_ORDER_ipe_top = $(call views_stage_order,ipe_top,1_2_yosys.v:6_final.odb $(VIEWS_FINAL_STAGES)) $(VIEWS_ORDER_SLICE)
-VIEWS_ORDER_ipe_top_eco2 = --order $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.odb \
-  $(call views_stage_order,ipe_top_eco2,6_1_fill.odb:6_final.odb $(VIEWS_FINAL_STAGES)) $(VIEWS_ORDER_SLICE)
 
 # $(1) level, $(2) target
 define views_manifest
@@ -268,16 +245,14 @@ define views_level
 	$(call views_manifest,$(1),$(2))
 endef
 
-.PHONY: views views-slice-handoff views-top-handoff views-eco-handoff test-views
+.PHONY: views views-slice-handoff views-top-handoff test-views
 
-# Write every level, the tops after the slice, whose views they read, and the
-# release 2.1 top after the release 2.0 top, whose views it is held to. Each
-# runs even when one before it has failed, so that every manifest is written.
+# Write both levels, the top after the slice, whose views it reads. Each runs
+# even when the one before it has failed, so that both manifests are written.
 views:
 	@status=0; \
 	  $(MAKE) --no-print-directory views-slice-handoff || status=1; \
 	  $(MAKE) --no-print-directory views-top-handoff || status=1; \
-	  $(MAKE) --no-print-directory views-eco-handoff || status=1; \
 	  exit $$status
 
 views-slice-handoff:
@@ -285,9 +260,6 @@ views-slice-handoff:
 
 views-top-handoff:
 	$(call views_level,ipe_top,$@)
-
-views-eco-handoff:
-	$(call views_level,ipe_top_eco2,$@)
 
 VIEWS_TEST = $(VIEWS_WORK)/test
 VIEWS_TEST_SLICE = $(VIEWS_DIR)/ipe_slice
@@ -301,10 +273,11 @@ views_test_view = $(call views_view_check,$(1),$(2),ipe_slice,ss,$(VIEWS_TECH_LE
 # $(1) settings
 views_test_manifest = $(VIEWS_MANIFEST) write --level ipe_slice --target test-views --views $(VIEWS_TEST_SLICE) \
   --layout $(SLICE_RESULTS) $(1) --out $(VIEWS_TEST)/manifest.txt
-VIEWS_TEST_ECO = $(VIEWS_DIR)/ipe_top_eco2/ipe_top_eco2
-views_test_eco_manifest = $(VIEWS_MANIFEST) write --level ipe_top_eco2 --target test-views --views $(VIEWS_DIR)/ipe_top_eco2 \
-  --work $(VIEWS_WORK)/ipe_top_eco2 --layout $(ECO_RESULTS) --stamp $(VIEWS_WORK)/ipe_top_eco2/inputs.json $(1) \
-  --out $(VIEWS_TEST)/eco_manifest.txt
+
+# The top's own views held as a metal-only change on itself
+views_test_start_manifest = $(VIEWS_MANIFEST) write --level ipe_top --target test-views --views $(VIEWS_DIR)/ipe_top \
+  --work $(VIEWS_WORK)/ipe_top --layout $(TOP_RESULTS) --stamp $(VIEWS_WORK)/ipe_top/inputs.json $(1) \
+  --out $(VIEWS_TEST)/start_manifest.txt
 
 # Each check of the views must reject its bad input: a truncated timing model,
 # an abstract without rst_n, a top model held to no tied outputs or to one
@@ -313,11 +286,11 @@ views_test_eco_manifest = $(VIEWS_MANIFEST) write --level ipe_top_eco2 --target 
 # top GDS held to half a slice, a library changed after its derivation, a
 # missing layout, and a manifest without results, with changed inputs, with a
 # GDS older than its DEF, with a synthesized netlist that the layout did not
-# start from or, for the release 2.1 top, with a start that has one cell moved,
-# one wire of a net that the change leaves alone moved, or one master changed
+# start from or, for the top held as a metal-only change on its own views, with
+# a start that has one cell moved, one wire moved or one master changed
 test-views: CHECKS_DIR = $(VIEWS_TEST)
 test-views: test-check-cells
-	@test -s $(VIEWS_TEST_SLICE)/manifest.txt -a -s $(VIEWS_DIR)/ipe_top/manifest.txt -a -s $(VIEWS_DIR)/ipe_top_eco2/manifest.txt \
+	@test -s $(VIEWS_TEST_SLICE)/manifest.txt -a -s $(VIEWS_DIR)/ipe_top/manifest.txt \
 	  || { echo "test-views: FAIL, make views writes the views that these tests spoil"; exit 1; }
 	@rm -rf $(VIEWS_TEST)
 	@mkdir -p $(VIEWS_TEST)/empty
@@ -360,16 +333,16 @@ test-views: test-check-cells
 	awk '!moved && /^ *- / && !/FILLER_|TAP_/ && match($$0, /PLACED \( [0-9]+ /) { \
 	  $$0 = substr($$0, 1, RSTART + 8) (substr($$0, RSTART + 9, RLENGTH - 10) + 54) substr($$0, RSTART + RLENGTH - 1); \
 	  moved = 1 } { print }' $(VIEWS_TEST_TOP).def > $(VIEWS_TEST)/moved_cell.def
-	$(call expect_failure,test-views-start-cell,$(call views_test_eco_manifest,\
-	  --start-def $(VIEWS_TEST)/moved_cell.def $(VIEWS_TEST_ECO).def),COMPONENTS differs at)
+	$(call expect_failure,test-views-start-cell,$(call views_test_start_manifest,\
+	  --start-def $(VIEWS_TEST)/moved_cell.def $(VIEWS_TEST_TOP).def),COMPONENTS differs at)
 	awk '/^NETS / { nets = 1 } nets && !moved && match($$0, /ROUTED M[0-9] \( [0-9]+ /) { \
 	  $$0 = substr($$0, 1, RSTART + 11) (substr($$0, RSTART + 12, RLENGTH - 13) + 54) substr($$0, RSTART + RLENGTH - 1); \
 	  moved = 1 } { print }' $(VIEWS_TEST_TOP).def > $(VIEWS_TEST)/moved_wire.def
-	$(call expect_failure,test-views-start-wire,$(call views_test_eco_manifest,\
-	  --start-def $(VIEWS_TEST)/moved_wire.def $(VIEWS_TEST_ECO).def),keep their connections but not their wires)
+	$(call expect_failure,test-views-start-wire,$(call views_test_start_manifest,\
+	  --start-def $(VIEWS_TEST)/moved_wire.def $(VIEWS_TEST_TOP).def),keep their connections but not their wires)
 	sed '0,/^ BUFx2_ASAP7_75t_R /s// BUFx3_ASAP7_75t_R /' $(VIEWS_TEST_TOP)_final.v > $(VIEWS_TEST)/other_master.v
-	$(call expect_failure,test-views-start-netlist,$(call views_test_eco_manifest,\
-	  --start-netlist $(VIEWS_TEST)/other_master.v $(VIEWS_TEST_ECO)_final.v --design ipe_top),instances have another master)
+	$(call expect_failure,test-views-start-netlist,$(call views_test_start_manifest,\
+	  --start-netlist $(VIEWS_TEST)/other_master.v $(VIEWS_TEST_TOP)_final.v --design ipe_top),instances have another master)
 	python3 -c "import json, sys; stamps = json.load(open(sys.argv[1])); stamps[sys.argv[2]]['modified_ns'] = 0; \
 	  json.dump(stamps, open(sys.argv[3], 'w'))" $(VIEWS_WORK)/ipe_slice/inputs.json $(SLICE_RESULTS)/6_final.gds \
 	  $(VIEWS_TEST)/old_gds.json
