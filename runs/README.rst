@@ -643,6 +643,15 @@ something.
      - 0
      - 0
      - 380.11 x 494.10
+   * - top 63
+     - 29,874
+     - GDS, first revision 3 base
+     - -4.1
+     - -33.9
+     - +6.3
+     - 2
+     - 1
+     - 380.11 x 494.10
 
 Slice utilization at the floorplan is 62.0% to 62.1% in every slice run. The
 top's utilization, with the slices counted as macros, is 80% up to run 8 and
@@ -680,6 +689,10 @@ Top 62 ECO 2 is the metal-only change of release 2.1 on the routed top 62,
 not a new layout. Its netlist count is that of the patched RTL's synthesis,
 which the layout does not take, and its overflow that of the incremental
 global route of the 41 touched nets (``top_eco2.rst``).
+Slice 15 and top 63 are laid out from the revision 3 RTL of release 3.0
+(``top_revision3_base.rst``). Slice 15 equals slice 14 bit for bit, so it has
+no row of its own. Top 63's slack is the sign-off command's (``--only
+slack``), after its timing ECO.
 
 Records
 -------
@@ -738,3 +751,7 @@ Records
 * ``top_eco2_bench.rst``: the revision 3 testbench and model, their directed
   results and the runs of the change's function checks.
 * ``release_2_0.rst``: release 2.0 against release 1.0, and its release runs.
+* ``release_2_1.rst``: release 2.1 against release 2.0, and its release runs.
+* ``top_revision3_base.rst``: the first layout of both levels from the revision
+  3 RTL of release 3.0, the fill port stage bits that miss setup at the top and
+  why the timing ECO's repair was taken back.

@@ -1,0 +1,91 @@
+First layout of revision 3 (slice 15, top 63)
+=============================================
+
+Release 3.0 starts by building revision 3 into ``rtl/``: the result register
+takes ``older`` beside the result fields, and ``ID`` reads 0x1FE0_0003. Both
+levels were laid out from that RTL with the flow of release 2.0 and nothing
+else changed, on 4 threads, at commit 534e45e. The run shows what the fold
+alone does to the layouts before any power change.
+
+Slice 15
+--------
+
+The slice's RTL does not read ``ID``, and its synthesized netlist is byte for
+byte that of release 2.0. The flow rebuilt the slice from it, and its
+``6_final.def`` equals slice 14's bit for bit, so every slice figure of
+release 2.0 stands.
+
+Top 63
+------
+
+The top's netlist grows from 29,814 to 29,874 cells. Placement starts from a
+netlist whose cell order differs, so the whole top moves, not only the result
+register. The global route leaves 2 gcell edges one track over their adjusted
+capacity (release 2.0: 4). The sign-off command's slack check on the routed
+top (``--only slack``) gives:
+
+::
+
+   fail setup/func/SS: -0.004071 ns (at least 0), fill_data[33] to u_fill_router.u_port_stage.out_data_q[33]$_DFFE_PP_/D; 16 of 17175 endpoints miss, by 0.0339 ns in all
+   figures: period_ns=0.714 setup_slack_ns=-0.004071 hold_slack_ns=0.006291
+
+Every failing endpoint is a data bit of the fill port stage. The worst path
+in the flow's own report (bit 50, -5.8 ps) runs from the port through the
+input buffer, one hold buffer, the stage's two AO22 gates and two more hold
+buffers, which together take 89 ps at SS:
+
+::
+
+   390.0  903.4 v input external delay
+    35.2  943.2 v input260/Y (BUFx2_ASAP7_75t_R)
+    31.6  974.9 v hold18115/Y (BUFx2_ASAP7_75t_R)
+    54.0 1028.9 v _41126_/Y (AO22x1_ASAP7_75t_R)
+    37.0 1065.9 v _41127_/Y (AO22x1_ASAP7_75t_L)
+    29.8 1095.6 v hold14241/Y (BUFx2_ASAP7_75t_R)
+    28.3 1124.0 v hold14242/Y (BUFx2_ASAP7_75t_R)
+   443.6 1157.6   clock network delay (propagated)
+          -5.8   slack (VIOLATED)
+
+The input delay refers to a clock arrival of 513.4 ps at SS and 282.9 ps at
+FF, while the port stage's clock arrives at 443.6 ps and 325.1 ps. The stage
+is 70 ps early at SS and 42 ps late at FF, so the same bits need time at SS
+and delay cells at FF. The same path has +25.3 ps of hold at FF.
+
+The top's timing ECO found the same bits (-4.8 ps before it). Its repair
+reached +20.8 ps on setup in its own estimate, then could not mend the hold of
+``spare_c26_flop/SI`` (-88.8 ps in the ECO's view before the repair, as in
+release 2.0's ECO, where it was -95.0 ps), and laypnr took the whole repair
+back because, timed in full, it ended at -4.9 ps, worse than it began. Release
+2.0's repair was kept because its end was better than its start. The router
+also left one M4 spacing marker on ``net7584`` at the west edge of
+``u_slice0``, where release 2.0 had none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 62 (release 2.0)
+     - Top 63
+   * - Netlist cells
+     - 29,814
+     - 29,874
+   * - Setup at SS (sign-off)
+     - +7.6 ps
+     - -4.1 ps, 16 endpoints, -33.9 ps in all
+   * - Hold (sign-off, worse of SS and FF)
+     - +4.7 ps
+     - +6.3 ps
+   * - Global route edges over adjusted capacity
+     - 4
+     - 2
+   * - Router markers
+     - 0
+     - 1
+
+Both misses stand in ``tb/pending``. The fill port stage is the port stage
+that the power plan keeps ungated at the registers' mean, with its input hold
+at FF and port skew checked before and after the clock changes, and the top is
+laid out anew with them, so the misses are closed on that layout rather than
+on this one. The other checks of CI passed on it: the floorplan and spare
+checks, the early sign-off of both levels and the equivalence of both final
+netlists with the RTL. Power was not measured on this layout.
