@@ -278,7 +278,7 @@ core or any slice is in reset.
      - ``ID``
      - read
      - 0x1FE0_0001 in revision 1 (release 1.0), 0x1FE0_0002 in revision 2
-       (releases 1.1 and 2.0), 0x1FE0_0003 in revision 3 (release 2.1)
+       (releases 1.1 and 2.0), 0x1FE0_0003 in revision 3 (releases 2.1 and 3.0)
    * - 0x004
      - ``CONFIG``
      - read
@@ -288,6 +288,10 @@ core or any slice is in reset.
      - ``RUN[s][r]``
      - read and write
      - bits 9:0 fence base, bits 24:16 fence count, other bits zero
+
+Release 3.0 carries revision 3 in its RTL, where release 2.1 added it to the
+release 2.0 layout by metal alone. The ports, registers and results are those
+of release 2.1, so ``ID`` stays 0x1FE0_0003.
 
 Each ``RUN`` register gives the bounds of run r (0 to 7) in slice s (0 to 3).
 Run r uses fence indices base, base + 1, ... base + count - 1, each taken
