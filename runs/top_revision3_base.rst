@@ -88,4 +88,16 @@ at FF and port skew checked before and after the clock changes, and the top is
 laid out anew with them, so the misses are closed on that layout rather than
 on this one. The other checks of CI passed on it: the floorplan and spare
 checks, the early sign-off of both levels and the equivalence of both final
-netlists with the RTL. Power was not measured on this layout.
+netlists with the RTL, and ``make views`` and ``make test-views`` passed on
+both levels.
+
+The power check (``--only power,goals``) gives 103.26 mW for slice 15, as for
+release 2.0's slice, and 33.35 mW in top 63's own cells (release 2.0: 33.22
+mW). Run alone, the top's check counts its own cells and the reorder banks
+(``power_mw`` 53.72 mW) and not the slices, which it takes from the slice's
+whole run, so the block's figure waits for a whole sign-off.
+
+::
+
+   fail power_mw: 103.26 (at most 72)
+   fail top_cells_power_mw: 33.347 (at most 26)
