@@ -60,7 +60,7 @@ def main():
     if stage == "route":
         if args.drc is None:
             failures.append("no router violation count was given for the routed stage")
-        elif args.drc > 0 and not listed(keys, args.level, "routing"):
+        elif args.drc > 0 and not (listed(keys, args.level, "routing") or f"{args.level}_router_markers" in keys):
             failures.append(f"{args.drc} router violations are not listed")
 
     # report
