@@ -39,7 +39,8 @@ check-flow-slice: flow-report-slice
 check-flow-top: flow-report-top
 	$(call flow_gate,$(TOP_WORK),ipe_top,$(TOP_REPORT_STAGE))
 
-# The gate must reject a report with unlisted slack, an illegal placement and unrouted nets
+# The gate must reject a report with unlisted slack, an illegal placement and unrouted nets,
+# and router markers unless the project's row LEVEL_router_markers lists them
 test-check-flow:
 	@if python3 scripts/check_flow.py tests/cases/flow_report_bad.json --level ipe_slice \
 	  --pending tests/cases/pending_empty --drc 0; then \
@@ -47,6 +48,14 @@ test-check-flow:
 	else \
 	  echo "test-check-flow: PASS, the bad report was rejected"; \
 	fi
+	@if python3 scripts/check_flow.py tests/cases/flow_report_markers.json --level ipe_top \
+	  --pending tests/cases/pending_empty --drc 1; then \
+	  echo "test-check-flow: FAIL, an unlisted router marker passed"; exit 1; \
+	else \
+	  echo "test-check-flow: PASS, the unlisted router marker was rejected"; \
+	fi
+	python3 scripts/check_flow.py tests/cases/flow_report_markers.json --level ipe_top \
+	  --pending tests/cases/pending_markers --drc 1
 
 # Prove the last netlist of each level's flow equal to the RTL
 .PHONY: equiv-final equiv-final-slice equiv-final-top
