@@ -91,13 +91,35 @@ checks, the early sign-off of both levels and the equivalence of both final
 netlists with the RTL, and ``make views`` and ``make test-views`` passed on
 both levels.
 
-The power check (``--only power,goals``) gives 103.26 mW for slice 15, as for
-release 2.0's slice, and 33.35 mW in top 63's own cells (release 2.0: 33.22
-mW). Run alone, the top's check counts its own cells and the reorder banks
-(``power_mw`` 53.72 mW) and not the slices, which it takes from the slice's
-whole run, so the block's figure waits for a whole sign-off.
+Whole sign-off
+--------------
+
+``make signoff`` then ran on the same build at commit 1d2fb60 (its layouts
+were rebuilt and equal CI's bit for bit). The slice gave SIGNOFF OPEN, with 28
+checks passed and only its power goal open. The top gave SIGNOFF FAIL, with
+25 checks passed:
 
 ::
 
-   fail power_mw: 103.26 (at most 72)
-   fail top_cells_power_mw: 33.347 (at most 26)
+   OPEN  slack        35 of 36 items passed, 130 s
+   FAIL  routing      5 of 6 items passed, 684 s
+           fail pending/*: nothing fails under the pending row ipe_top:routing: remove the row
+   PASS  drc          3 of 3 items passed, 1456 s
+           note: the deck ran on 390 of the die's 1950 windows; --seed draws others
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        5 of 7 items passed, 0 s
+           fail power_mw: 466.75 (at most 335)
+           fail top_cells_power_mw: 33.347 (at most 26)
+   FAIL  record       17 of 18 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): top_cells_power_mw
+
+The sign-off's routing check does not count the router's marker, so its row
+had to go, and the flow gate now takes the marker under the project's own row
+``ipe_top_router_markers``. The new goal figure ``top_cells_power_mw`` is not
+in ``runs/signoff.csv``, which keeps release 2.0's signed-off figures until
+release 3.0 records its own, and it is listed in ``tb/pending``. Power is
+103.26 mW a slice, as in release 2.0, 466.75 mW for the block and 33.35 mW in
+the top's own cells (release 2.0: 466.62 mW and 33.22 mW). Run alone
+(``--only power,goals``), the top's power check counts its own cells and the
+reorder banks (53.72 mW) but not the slices, which it takes from the slice's
+whole run, so the block's figure comes from the whole sign-off.
