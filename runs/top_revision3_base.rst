@@ -115,7 +115,8 @@ checks passed and only its power goal open. The top gave SIGNOFF FAIL, with
 
 The sign-off's routing check does not count the router's marker, so its row
 had to go, and the flow gate now takes the marker under the project's own row
-``ipe_top_router_markers``. The new goal figure ``top_cells_power_mw`` is not
+``ipe_top_router_markers``. With the row moved, the routing check passed
+when run alone (``--only routing``, 5 of 5 items). The new goal figure ``top_cells_power_mw`` is not
 in ``runs/signoff.csv``, which keeps release 2.0's signed-off figures until
 release 3.0 records its own, and it is listed in ``tb/pending``. Power is
 103.26 mW a slice, as in release 2.0, 466.75 mW for the block and 33.35 mW in
