@@ -742,8 +742,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of each level from its routed layout
-into ``build/views/ipe_slice`` and ``build/views/ipe_top``, and those of the
-release 2.1 top into ``build/views/ipe_top_eco2``, and checks them.
+into ``build/views/ipe_slice`` and ``build/views/ipe_top``, and checks them.
+At release 2.1's commit (6d19daf) it also writes those of the release 2.1 top
+into ``build/views/ipe_top_eco2``. From release 3.0 on, revision 3 is in the
+RTL, and the two levels are the only ones.
 Each folder holds a manifest (``manifest.txt``) that names the layout and the
 commit that the views were written from. It lists every file with its size
 and SHA-256, the result of each check, the insertion delay at the register
@@ -791,7 +793,8 @@ arcs to ``scan_out``. Those arcs are pessimistic, and you can disregard them
 in functional timing. The outputs that are tied to constants carry no arcs in
 the models. They are ``result_data`` bits 31:29 and 63:50, ``s_axi_bresp[0]``,
 ``s_axi_rresp[0]`` and ``s_axi_rdata`` bits 15:11 and 31:29. In release 2.1,
-``result_data[29]`` carries ``older`` and has arcs like the other result bits.
+and in the RTL from release 3.0 on, ``result_data[29]`` carries ``older`` and
+has arcs like the other result bits.
 
 Release 2.1's top has the same files as ``ipe_top``, named ``ipe_top_eco2``,
 and the cell inside is still ``ipe_top``. Its checks are those of ``ipe_top``
