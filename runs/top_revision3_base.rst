@@ -124,3 +124,20 @@ the top's own cells (release 2.0: 466.62 mW and 33.22 mW). Run alone
 (``--only power,goals``), the top's power check counts its own cells and the
 reorder banks (53.72 mW) but not the slices, which it takes from the slice's
 whole run, so the block's figure comes from the whole sign-off.
+
+The top's failing sign-off stopped ``make signoff`` before the project's own
+checks, so they were run by hand on the same build afterwards. The four-state
+reset check, the scan shift of all 56 chains (12,911 bits compared), the cell
+list, the SLVT share, the counts, the clock tree report (12 sessions), the
+floorplan checks, the spare check and the spare flops' clock power passed.
+Flat timing of the top with its slices fails on the same fill port bits:
+
+::
+
+   corner mode     setup ps  failing   hold ps  failing    time  result
+   SS     func       -5.800       26    26.907        0    28 s  FAIL
+   SS     shift    4785.028        0    23.028        0     9 s  met
+   FF     func      132.954        0     9.479        0    33 s  met
+   FF     shift    4882.365        0     9.480        0    11 s  met
+
+The miss stands in ``tb/pending`` under ``flat_timing``.
