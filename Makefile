@@ -13,6 +13,7 @@ include flow/spares.mk
 include flow/spare_eco.mk
 include tools/flat_timing.mk
 include flow/check.mk
+include flow/power.mk
 include model/model.mk
 include tools/report.mk
 include tools/views.mk
@@ -60,7 +61,7 @@ layouts:
 # every landing: models, function, synthesis, layout, early sign-off, equivalence
 ci:
 	$(MAKE) model-test
-	$(MAKE) libs test-check-cells test-check-flow test-check-spares test-compare-layers
+	$(MAKE) libs test-check-cells test-check-flow test-check-spares test-compare-layers test-power-breakdown
 	$(MAKE) bench
 	$(MAKE) layouts
 	$(MAKE) test-project-checks
