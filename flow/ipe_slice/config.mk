@@ -36,7 +36,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(IPE_SCRIPTS)/pins_slice.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IPE_SCRIPTS)/spare_flops_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(IPE_SCRIPTS)/spare_gates.tcl
+export POST_GLOBAL_PLACE_TCL = $(IPE_SCRIPTS)/slice_global_place_finish.tcl
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 

@@ -112,11 +112,11 @@ proc trace_tree {clock} {
   set visited {}
   set queue {}
   foreach source [get_property $clock sources] {
-    lappend queue [list [get_nets -of_objects $source] 0]
+    lappend queue [list [get_nets -of_objects $source] 0 0]
     lappend tree $source
   }
   while {[llength $queue]} {
-    lassign [lindex $queue 0] net inversions
+    lassign [lindex $queue 0] net inversions gated
     set queue [lrange $queue 1 end]
     if {$net eq "" || [dict exists $visited [get_full_name $net]]} {
       continue
@@ -129,7 +129,7 @@ proc trace_tree {clock} {
       lappend tree $pin
       set instance [$pin instance]
       if {[get_property $instance is_macro] || [get_property $instance is_memory]} {
-        dict set macros $pin $inversions
+        dict set macros $pin [list $inversions $gated]
       } elseif {[is_register $instance]} {
         if {[get_property $pin is_clock]} {
           dict set sinks $pin $inversions
@@ -141,10 +141,11 @@ proc trace_tree {clock} {
         if {[get_property $instance is_inverter]} {
           incr next
         }
+        set next_gated [expr {$gated || [get_property $instance is_clock_gate]}]
         foreach output [get_pins -of_objects $instance -filter "direction == output"] {
           if {[carries $output $clock_name]} {
             lappend tree $output
-            lappend queue [list [get_nets -of_objects $output] $next]
+            lappend queue [list [get_nets -of_objects $output] $next $next_gated]
           }
         }
       }
@@ -178,6 +179,7 @@ foreach line [split $annotation "\n"] {
 
 set skew_percent [expr {[info exists ::env(CLOCK_TREE_SKEW_PERCENT)] ? $::env(CLOCK_TREE_SKEW_PERCENT) : 5}]
 set skew_ceilings [expr {[info exists ::env(CLOCK_TREE_SKEW_PS)] ? $::env(CLOCK_TREE_SKEW_PS) : {}}]
+set gated_limit [expr {[info exists ::env(CLOCK_TREE_GATED_MACRO_PS)] ? $::env(CLOCK_TREE_GATED_MACRO_PS) : ""}]
 set worst_count 3
 set lines {}
 
@@ -287,9 +289,36 @@ foreach clock_name $::env(CLOCK_TREE_CLOCKS) {
     lappend lines "  clock slew is not limited by the SDC"
   }
   if {[dict size $macros]} {
-    set macro_arrivals [lsort -real [lmap {pin inversions} $macros {latency $pin $inversions $edge_time}]]
+    set macro_arrivals [lsort -real [lmap {pin entry} $macros {latency $pin [lindex $entry 0] $edge_time}]]
     lappend lines [format "  macro clock pins %d, latency %.1f to %.1f ps" \
       [dict size $macros] [lindex $macro_arrivals 0] [lindex $macro_arrivals end]]
+  }
+
+  # Judge each gated macro clock pin against the registers' mean
+  set gated_arrivals {}
+  dict for {pin entry} $macros {
+    lassign $entry inversions gated
+    if {$gated} {
+      lappend gated_arrivals [list [expr {[latency $pin $inversions $edge_time] - $mean}] [get_full_name $pin]]
+    }
+  }
+  if {[llength $gated_arrivals]} {
+    set gated_arrivals [lsort -real -index 0 $gated_arrivals]
+    set offset_low [lindex $gated_arrivals 0 0]
+    set offset_high [lindex $gated_arrivals end 0]
+    if {$gated_limit eq ""} {
+      lappend lines [format "  gated macro clock pins %d, %+.1f to %+.1f ps from the mean, not limited" \
+        [llength $gated_arrivals] $offset_low $offset_high]
+    } else {
+      lappend lines [format "  gated macro clock pins %d, %+.1f to %+.1f ps from the mean, limit %.1f ps" \
+        [llength $gated_arrivals] $offset_low $offset_high $gated_limit]
+      foreach arrival $gated_arrivals {
+        if {abs([lindex $arrival 0]) > $gated_limit} {
+          miss [format "%s gated macro clock pin %s is %+.1f ps from the registers' mean, limit %.1f ps" \
+            $clock_name [lindex $arrival 1] [lindex $arrival 0] $gated_limit]
+        }
+      }
+    }
   }
   if {$data_loads} {
     lappend lines "  register data pins on the clock $data_loads"

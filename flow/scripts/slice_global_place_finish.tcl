@@ -1,0 +1,3 @@
+# After the slice's global placement: the macro clock gates, then the spare gates
+source [file join $::env(IPE_SCRIPTS_DIR) macro_gates.tcl]
+source [file join $::env(IPE_SCRIPTS_DIR) spare_gates.tcl]
