@@ -91,6 +91,7 @@ test-scan-chains:
 CLOCK_TREE_DIR := $(CHECKS_ROOT)/build/clock_tree
 CLOCK_TREE_SESSIONS := $(foreach level,slice top,$(foreach mode,func shift,$(foreach corner,SS TT FF,$(level)-$(mode)-$(corner))))
 CLOCK_TREE_SKEW_PS ?= core_clk 30 axi_clk 30
+CLOCK_TREE_GATED_MACRO_PS_slice ?= 20
 CLOCK_TREE_RESULTS_slice = $(SLICE_RESULTS)
 CLOCK_TREE_RESULTS_top = $(TOP_RESULTS)
 CLOCK_TREE_CLOCKS_slice_func = core_clk
@@ -110,7 +111,8 @@ define clock_tree_run
 LAYOUT_ODB=$(CLOCK_TREE_RESULTS_$(1))/6_final.odb LAYOUT_SPEF=$(CLOCK_TREE_RESULTS_$(1))/6_final.spef LAYOUT_SDC=$(4) \
   CORNER_LIBS="$(CLOCK_TREE_CELLS_$(3)) $(call clock_tree_macros,$(1),$(3))" \
   CLOCK_TREE_LEVEL=ipe_$(1) CLOCK_TREE_MODE=$(2) CLOCK_TREE_CORNER=$(3) CLOCK_TREE_CLOCKS="$(CLOCK_TREE_CLOCKS_$(1)_$(2))" \
-  CLOCK_TREE_SKEW_PS="$(CLOCK_TREE_SKEW_PS)" CLOCK_TREE_REPORT=$(5) $(6) \
+  CLOCK_TREE_SKEW_PS="$(CLOCK_TREE_SKEW_PS)" CLOCK_TREE_GATED_MACRO_PS=$(CLOCK_TREE_GATED_MACRO_PS_$(1)) \
+  CLOCK_TREE_REPORT=$(5) $(6) \
   $(PNR_EXE) -exit -threads $(PNR_THREADS) $(CHECKS_ROOT)/flow/scripts/clock_tree_report.tcl
 endef
 
@@ -163,3 +165,27 @@ test-clock-tree-report:
 	$(call expect_failure,test-clock-tree-renamed,$(call clock_tree_run,slice,func,SS,$(CLOCK_TREE_DIR)/test/renamed_clock.sdc,$(CLOCK_TREE_DIR)/test/renamed_clock.rpt),core_clk is not defined)
 	$(call expect_failure,test-clock-tree-slew,$(call clock_tree_run,slice,func,SS,$(CLOCK_TREE_DIR)/test/slew_limit.sdc,$(CLOCK_TREE_DIR)/test/slew_limit.rpt),core_clk clock slew .* is above 10.0 ps)
 	$(call expect_failure,test-clock-tree-skew,$(call clock_tree_run,slice,func,SS,$(CHECKS_ROOT)/constraints/ipe_slice_func.sdc,$(CLOCK_TREE_DIR)/test/tight_skew.rpt,CLOCK_TREE_SKEW_PERCENT=0.1),core_clk skew .* is above 0.7 ps)
+	$(call expect_failure,test-clock-tree-gated-macro,$(call clock_tree_run,slice,func,SS,$(CHECKS_ROOT)/constraints/ipe_slice_func.sdc,$(CLOCK_TREE_DIR)/test/tight_gated_macro.rpt,CLOCK_TREE_GATED_MACRO_PS=0.01),core_clk gated macro clock pin .* limit 0.0 ps)
+
+# Clock arrival, enable, input and read-data slack at every macro of a routed
+# level, one corner a session, read before a macro's clock is gated
+MACRO_GATE_DIR := $(CHECKS_ROOT)/build/macro_gate_estimate
+
+# $(1) level, $(2) corner
+define macro_gate_estimate_run
+	@mkdir -p $(MACRO_GATE_DIR)
+	ESTIMATE_CORNER=$(2) ESTIMATE_DESIGN=ipe_$(1) \
+	  ESTIMATE_LIBS="$(CLOCK_TREE_CELLS_$(2)) $(if $(filter top,$(1)),$(TOP_RAMS) $(SLICE_RESULTS)/ipe_slice_$(CLOCK_TREE_VIEW_$(2)).lib,$(SLICE_RAMS))" \
+	  ESTIMATE_NETLIST=$(CLOCK_TREE_RESULTS_$(1))/6_final.v ESTIMATE_SPEF=$(CLOCK_TREE_RESULTS_$(1))/6_final.spef \
+	  ESTIMATE_SDC=$(CHECKS_ROOT)/constraints/ipe_$(1)_func.sdc ESTIMATE_OUTPUT=$(MACRO_GATE_DIR)/$(1)_$(2).txt \
+	  $(PNR_EXE) -exit -threads $(PNR_THREADS) $(CHECKS_ROOT)/flow/scripts/macro_gate_estimate.tcl \
+	  > $(MACRO_GATE_DIR)/$(1)_$(2).log 2>&1 || { tail -5 $(MACRO_GATE_DIR)/$(1)_$(2).log; exit 1; }
+	@cat $(MACRO_GATE_DIR)/$(1)_$(2).txt
+endef
+
+.PHONY: macro-gate-estimate
+macro-gate-estimate:
+	$(call macro_gate_estimate_run,slice,SS)
+	$(call macro_gate_estimate_run,slice,FF)
+	$(call macro_gate_estimate_run,top,SS)
+	$(call macro_gate_estimate_run,top,FF)
