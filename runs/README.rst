@@ -652,6 +652,15 @@ something.
      - 2
      - 1
      - 380.11 x 494.10
+   * - slice 16
+     - 40,624
+     - GDS and views, bank clock gates
+     - +19.8
+     - 0
+     - +10.8
+     - 56
+     - 0
+     - 152.442 x 191.268
 
 Slice utilization at the floorplan is 62.0% to 62.1% in every slice run. The
 top's utilization, with the slices counted as macros, is 80% up to run 8 and
@@ -693,6 +702,8 @@ Slice 15 and top 63 are laid out from the revision 3 RTL of release 3.0
 (``top_revision3_base.rst``). Slice 15 equals slice 14 bit for bit, so it has
 no row of its own. Top 63's slack is the sign-off command's (``--only
 slack``), after its timing ECO.
+Slice 16 gates each Bloom and fence bank's clock (``power_recovery.rst``),
+and its figures are the sign-off command's from its whole run.
 
 Records
 -------

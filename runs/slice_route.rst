@@ -40,6 +40,18 @@ first try that moved the RAM pins by hand onto the nearest register leaf was
 dropped: most registers near the banks are behind clock gates, so three Bloom
 banks landed 70 to 115 um from their driver.
 
+From release 3.0 each bank has a clock gate of its own beside its clock pin
+(``runs/power_recovery.rst``), and the rule above gives way to another. The
+gate's clock input takes the place that the bank's pin had: the tree builder
+gives each gate a leaf of its own at the registers' depth, and the finish hook
+checks that each bank is clocked from its own gate and the gate from a buffer
+of the ungated tree. The hook times the gated pin with the gate on its leaf
+and on the one or two tree nets above it and keeps the place nearest the
+registers' mean. In slice 16 every gate stayed on its own leaf. The clock
+tree report holds each gated bank pin within 20 ps of the registers' mean at
+every corner, and on the routed slice 16 it gives 6.8 ps before to 9.1 ps
+after the mean at SS and 7.1 ps before to 7.4 ps after at FF.
+
 Scan
 ----
 
