@@ -18,7 +18,7 @@ include model/model.mk
 include tools/report.mk
 include tools/views.mk
 
-.PHONY: help layouts bench bench-slice bench-top bench-vectors early early-slice early-top ci signoff signoff-slice signoff-top
+.PHONY: help layouts bench bench-slice bench-top bench-vectors prove-copies early early-slice early-top ci signoff signoff-slice signoff-top
 
 help:
 	@echo "targets: libs synth-slice synth-top place-slice place-top route-slice bench early model ci signoff views spare-eco-trial"
@@ -41,6 +41,12 @@ bench-slice: bench-vectors
 
 bench-top: bench-vectors
 	$(SIGNOFF) run signoff/ipe_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_top
+
+# The top's clock gates read copies of registers in other bands: prove each
+# equal to its original in every cycle after reset
+prove-copies:
+	@mkdir -p build/formal
+	yosys -q -l build/formal/top_copies.log -c tests/formal/top_copies.tcl
 
 # constraints and taps on the placed layouts
 early: early-slice early-top
