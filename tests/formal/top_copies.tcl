@@ -31,13 +31,17 @@ flatten
 
 # Cut the boxes, so that slice outputs and bank data are free in every cycle.
 # The gates go too, and the copies that fed only them are kept.
-setattr -set keep 1 w:u_run_bounds.reset_copy_n
+setattr -set keep 1 w:*valid_copy_q w:u_run_bounds.reset_copy_n
 delete t:fakeregfile_128x64 t:ipe_slice t:ICGx2_ASAP7_75t_R
 opt_clean
 
 # Prove each copy equal to its original from the fifth cycle on, after four
 # cycles of rst_n low from any state, in functional mode
 set pairs {
+  {g_spine[0].u_request_second.g_copy.valid_copy_q g_spine[0].u_request_first.out_valid_q}
+  {g_spine[1].u_request_second.g_copy.valid_copy_q g_spine[1].u_request_first.out_valid_q}
+  {g_spine[2].u_request_second.g_copy.valid_copy_q g_spine[2].u_request_first.out_valid_q}
+  {g_spine[3].u_request_second.g_copy.valid_copy_q g_spine[3].u_request_first.out_valid_q}
   {u_run_bounds.reset_copy_n south_rst_n}
 }
 set arguments {-tempinduct -verify -seq 4 -maxsteps 12 -set scan_mode 0 -set scan_en 0}
