@@ -170,7 +170,7 @@ set queue_registers {}
 set queue_counts [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if { [regexp {^u_dispatch\.(entry_q|write_slot_q|read_slot_q|count_q)\[(\d+)\]} $name -> register index] } {
+  if { [regexp {^u_dispatch\.(entry_q|write_slot_q|read_slot_q|count_q|valid_copy_q)\[(\d+)\]} $name -> register index] } {
     lappend queue_registers [list $inst $register $index]
     dict incr queue_counts $register
   }
@@ -180,6 +180,10 @@ foreach entry $queue_registers {
   if { $index * 4 / [dict get $queue_counts $register] >= 2 } {
     set owner($inst) dispatch_south
   }
+}
+# The slot gates of the south queues stand with their queues and the flops they clock
+foreach inst [stage_members {u_dispatch.g_queue\[2\].* u_dispatch.g_queue\[3\].*}] {
+  set owner($inst) dispatch_south
 }
 lappend groups [list dispatch_south $west_x0 $west_x1 0.0 {}]
 

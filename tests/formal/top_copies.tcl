@@ -38,6 +38,10 @@ opt_clean
 # Prove each copy equal to its original from the fifth cycle on, after four
 # cycles of rst_n low from any state, in functional mode
 set pairs {
+  {u_dispatch.valid_copy_q[0] u_hash.valid_q}
+  {u_dispatch.valid_copy_q[1] u_hash.valid_q}
+  {u_dispatch.valid_copy_q[2] u_hash.valid_q}
+  {u_dispatch.valid_copy_q[3] u_hash.valid_q}
   {g_spine[0].u_request_second.g_copy.valid_copy_q g_spine[0].u_request_first.out_valid_q}
   {g_spine[1].u_request_second.g_copy.valid_copy_q g_spine[1].u_request_first.out_valid_q}
   {g_spine[2].u_request_second.g_copy.valid_copy_q g_spine[2].u_request_first.out_valid_q}
