@@ -654,7 +654,12 @@ in the RTL. The top has 8 chains of its own and brings the 48 slice chains to
 its ports. A chain holds one clock domain, or has a lockup latch where the
 domain changes, and no chain ends on a synchronizer's first stage. Clock gates
 (``ipe_clock_gate``, an ICG cell with its test enable on ``scan_en``) cover
-the engines, the Bloom stage and the reorder output registers.
+the engines and the Bloom stage of the slice, and at the top the reorder
+output registers, the dispatch slots, the data words of both request spine
+stages and the run bounds. A gate at the top takes its enable from registers
+in the gated stage's own band, where needed from a local copy of a register
+that stands in another band, so that no valid crosses the die into a gate.
+The lookup input stage and the fill port stage stay ungated.
 
 Spare cells
 -----------
