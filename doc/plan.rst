@@ -403,6 +403,22 @@ unknown while a macro is not enabled, so it is registered at once. The fence
 macro has no write mask, which is why the slice stages the low half of a fence
 key. The macros have a typical timing view only and carry a 10% derate.
 
+The kit's macro models charge the same energy on every clock edge whether or
+not the macro is enabled, so from release 3.0 each Bloom and fence wrapper
+holds a clock gate of its own (``ipe_clock_gate``), enabled by the bank's read
+or write and opened by ``scan_en``. The bank's ``ce_in`` keeps the same
+enable. A bank then sees a clock edge only in a cycle that reads or writes it,
+and its read data is still captured in the cycle after that edge. Each
+reorder bank has one gate for its write clock and one for its read clock,
+each enabled by that port's own enable.
+
+A bank's gate stands beside the bank's clock pin. In the slice, the gate's
+clock input hangs on a leaf of the ungated tree, so that the gated pin
+arrives with the registers that the bank exchanges data with, within 20 ps of
+their mean clock arrival at every corner. At the top, each reorder bank
+gate gets a tap of its own, which the trunk's delay cells bring to the
+registers' arrival like any other group.
+
 Clocks, resets and modes
 ------------------------
 
@@ -654,8 +670,9 @@ in the RTL. The top has 8 chains of its own and brings the 48 slice chains to
 its ports. A chain holds one clock domain, or has a lockup latch where the
 domain changes, and no chain ends on a synchronizer's first stage. Clock gates
 (``ipe_clock_gate``, an ICG cell with its test enable on ``scan_en``) cover
-the engines and the Bloom stage of the slice, and at the top the reorder
-output registers, the dispatch slots, the data words of both request spine
+the engines, the Bloom stage and every Bloom and fence bank's clock in the
+slice, and at the top the reorder output registers, both clocks of each
+reorder bank, the dispatch slots, the data words of both request spine
 stages and the run bounds. A gate at the top takes its enable from registers
 in the gated stage's own band, where needed from a local copy of a register
 that stands in another band, so that no valid crosses the die into a gate.
