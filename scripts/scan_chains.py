@@ -13,7 +13,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+\w*_ASAP7_75t_(L|R|SL)$")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)\w*_ASAP7_75t_(L|R|SL)$")
 LATCH = re.compile(r"^D[HL]Lx\d+_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(L|R|SL)$")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_(L|R|SL)$")
 # The top's chain ports cross the die to the far slices through up to 17 repair
 # and hold buffers, so the trace follows far more than that before it gives up
 SEARCH_DEPTH = 64
