@@ -200,6 +200,10 @@ Two of the drawn mutants sit in the new logic and are caught: a slot gate's
 enable held at 0 by its copy (``u_dispatch.g_queue[0].g_slot[2]``), and the
 clock input of a first-stage gate held at 0. No mutant survived.
 
+The coverage check (``--only coverage``) passes with all 547 lines and 235
+of 237 branches covered. The two branches left are older ones, in the AXI4-Lite
+slave and in the run bounds' wait for a slice.
+
 ``make prove-copies`` passes for all nine copies in 15 s. Its induction fails,
 as it must, when a copy is paired with the wrong register.
 
