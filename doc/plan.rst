@@ -355,8 +355,9 @@ the reorder buffer and the slices follow.
 - A slice in reset holds ``req_ready`` at 0, and lookups accepted while a
   slice is still in reset wait in the top's dispatch queue.
 - The core reset clears the valid bits of the reorder buffer, the head
-  pointer, the sequence counter, the output queue and the spine registers in
-  both directions. Bank contents survive and are never read without a valid
+  pointer, the sequence counter, the output queue and the valid bits of the
+  spine stages in both directions. Bank contents and the data words of the
+  spine and dispatch registers survive and are never read without a valid
   bit.
 - A valid bit set at a write edge is seen one cycle later, so a bank row is
   never read and written in one cycle.
@@ -567,7 +568,8 @@ Power
 The slice's grid has M1 and M2 rails along the rows and M5 and M6 straps, with
 its supply pins on M6 and M5 straps over the macros' M4 rails. At the top, M8
 and M9 carry power only, in straps of 1.8 um at a 6 um pitch for each rail, so
-that they cover 60% of each layer. The slices draw about 3.5 W/mm2, and with
+that they cover 60% of each layer. The slices drew about 3.5 W/mm2 in release
+2.0 and draw about 2.2 W/mm2 with the bank clock gates of release 3.0, and with
 bumps 50 um apart the current spreads mostly in these two layers. M7 joins M8
 to the M6 straps of the bands and to the slices' M6 pins, in straps of 0.544 um
 under each M9 strap, which leave about four fifths of M7 for signals. A via

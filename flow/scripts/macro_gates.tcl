@@ -21,35 +21,39 @@ set halo [expr { round(1.08 * $dbu) }]
 # detailed placement take it to the nearest free site
 set moved 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ne "BLOCK" } {
+  if { [[$inst getMaster] getType] ne "BLOCK" || ![string match fake* [[$inst getMaster] getName]] } {
     continue
   }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  set gate ""
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set gate [$iterm getInst]
+  foreach clock_name {clk wclk rclk} {
+    set pin [$inst findITerm $clock_name]
+    if { $pin eq "NULL" } {
+      continue
     }
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set gate [$iterm getInst]
+      }
+    }
+    if { $gate eq "" || ![string match ICG* [[$gate getMaster] getName]] } {
+      utl::error FLW 932 "RAM [$inst getName] has no clock gate on its pin $clock_name."
+    }
+    set pin_box [$pin getBBox]
+    set macro_box [$inst getBBox]
+    set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    if { [$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax] } {
+      set x [expr { [$macro_box xMin] - $halo - [[$gate getMaster] getWidth] - $site_width }]
+    } else {
+      set x [expr { [$macro_box xMax] + $halo + $site_width }]
+    }
+    set y [expr { min($pin_y, [$macro_box yMax] - $row_height) }]
+    set y [expr { $row_y + (($y - $row_y) / $row_height) * $row_height }]
+    set x [expr { $row_x + (($x - $row_x) / $site_width) * $site_width }]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "macro gate: %s at %.3f %.3f beside %s/%s" [$gate getName] \
+      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] [$inst getName] $clock_name]
+    incr moved
   }
-  if { $gate eq "" || ![string match ICG* [[$gate getMaster] getName]] } {
-    utl::error FLW 932 "RAM [$inst getName] has no clock gate on its clock pin."
-  }
-  set pin_box [$pin getBBox]
-  set macro_box [$inst getBBox]
-  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-  if { [$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax] } {
-    set x [expr { [$macro_box xMin] - $halo - [[$gate getMaster] getWidth] - $site_width }]
-  } else {
-    set x [expr { [$macro_box xMax] + $halo + $site_width }]
-  }
-  set y [expr { min($pin_y, [$macro_box yMax] - $row_height) }]
-  set y [expr { $row_y + (($y - $row_y) / $row_height) * $row_height }]
-  set x [expr { $row_x + (($x - $row_x) / $site_width) * $site_width }]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  puts [format "macro gate: %s at %.3f %.3f beside %s" [$gate getName] \
-    [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] [$inst getName]]
-  incr moved
 }
 puts "macro gate: $moved gates placed beside their RAMs"
