@@ -106,11 +106,34 @@ proc group_arrival { group } {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Put one delay cell in front of a group's tap
+proc add_delay_cell { group } {
+  set block [ord::get_db_block]
+  set tap [$block findInst [dict get $::clock_taps $group]]
+  set tap_input [$tap findITerm A]
+  set feed_net [$tap_input getNet]
+  set delay_net [odb::dbNet_create $block "clock_delay_${::delay_cells}_net"]
+  $delay_net setSigType CLOCK
+  set delay [odb::dbInst_create $block $::delay_master "clock_delay_$::delay_cells"]
+  [$delay findITerm A] connect $feed_net
+  [$delay findITerm Y] connect $delay_net
+  $tap setDoNotTouch 0
+  $tap_input disconnect
+  $tap_input connect $delay_net
+  $tap setDoNotTouch 1
+  lassign [$tap getLocation] tap_x tap_y
+  $delay setLocation $tap_x $tap_y
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
+  incr ::delay_cells
+}
+
 # Delay each early group at its tap, one cell a round, until it meets the latest
 # group at both corners within half a cell. The cells' delay scales from the slow to
 # the fast corner a little unlike the slices' trees, so each cell is added only where
 # it brings the group closer on the mean of both corners.
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set ::delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set ::delay_cells 0
 set cell_delay {14.6 9.0}
 set arrivals [dict create]
 dict for {group tap} $::clock_taps {
@@ -119,37 +142,26 @@ dict for {group tap} $::clock_taps {
 set target_slow 0.0
 set target_fast 0.0
 dict for {group arrival} $arrivals {
+  if { $group eq $::port_group } {
+    continue
+  }
   lassign $arrival slow fast
   set target_slow [expr { max($target_slow, $slow) }]
   set target_fast [expr { max($target_fast, $fast) }]
 }
 puts [format "clock trunk: target %.1f slow, %.1f fast" $target_slow $target_fast]
-set delay_cells 0
 for { set round 0 } { $round < 60 } { incr round } {
   set added 0
   dict for {group arrival} $arrivals {
+    if { $group eq $::port_group } {
+      continue
+    }
     lassign $arrival slow fast
     set need [expr { (($target_slow - $slow) / [lindex $cell_delay 0] + ($target_fast - $fast) / [lindex $cell_delay 1]) / 2 }]
     if { $need < 0.5 } {
       continue
     }
-    set tap [$block findInst [dict get $::clock_taps $group]]
-    set tap_input [$tap findITerm A]
-    set feed_net [$tap_input getNet]
-    set delay_net [odb::dbNet_create $block "clock_delay_${delay_cells}_net"]
-    $delay_net setSigType CLOCK
-    set delay [odb::dbInst_create $block $delay_master "clock_delay_$delay_cells"]
-    [$delay findITerm A] connect $feed_net
-    [$delay findITerm Y] connect $delay_net
-    $tap setDoNotTouch 0
-    $tap_input disconnect
-    $tap_input connect $delay_net
-    $tap setDoNotTouch 1
-    lassign [$tap getLocation] tap_x tap_y
-    $delay setLocation $tap_x $tap_y
-    $delay setPlacementStatus PLACED
-    $delay setDoNotTouch 1
-    incr delay_cells
+    add_delay_cell $group
     incr added
   }
   if { $added == 0 } {
@@ -163,10 +175,41 @@ for { set round 0 } { $round < 60 } { incr round } {
   }
   puts "clock trunk: round $round, $added delay cells added"
 }
+
+# Registers below every register tap and clock gate
+set register_pins {}
+dict for {group tap} $::clock_taps {
+  if { [string match u_slice* $group] || [string match *u_macro $group] } {
+    continue
+  }
+  lappend register_pins {*}[tree_sinks [[[$block findInst $tap] findITerm Y] getNet]]
+}
+
+# Bring the fill port stage to the registers' mean, not to the latest group. The
+# sign-off counts the fill port's 390 ps from the register nearest that mean at
+# each corner, so a stage that stands after it at FF takes hold buffers there,
+# and each costs about 2.5 times its delay at SS.
+for { set round 0 } { $round < 60 } { incr round } {
+  lassign [mean_arrival $register_pins] mean_slow mean_fast
+  lassign [dict get $arrivals $::port_group] slow fast
+  set need [expr { (($mean_slow - $slow) / [lindex $cell_delay 0] + ($mean_fast - $fast) / [lindex $cell_delay 1]) / 2 }]
+  puts [format "clock trunk: fill port stage at %.1f slow, %.1f fast, registers' mean %.1f slow, %.1f fast" \
+    $slow $fast $mean_slow $mean_fast]
+  if { $need < 0.5 } {
+    break
+  }
+  for { set cell 0 } { $cell < round($need) } { incr cell } {
+    add_delay_cell $::port_group
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  dict set arrivals $::port_group [group_arrival $::port_group]
+}
 dict for {group arrival} $arrivals {
   puts [format "clock trunk: %s arrives at %.1f slow, %.1f fast" $group {*}$arrival]
 }
-puts "clock trunk: $delay_cells delay cells"
+puts "clock trunk: $::delay_cells delay cells"
 
 # Delay the AXI tree behind its clock mux until the AXI registers are clocked
 # with the core registers. Both clocks arrive in phase, and the tree builder

@@ -119,8 +119,11 @@ foreach iterm [$mux_net getITerms] {
   }
 }
 
-# Sort the registers into three regions of each band, the slices and the clock
-# gates into groups of their own
+# Sort the registers into three regions of each band, the slices, the clock gates
+# and the fill port stage into groups of their own. The port stage's registers
+# take the fill inputs against the registers' mean at both corners, so they get
+# a tap of their own rather than a place in the south band's leaf tree.
+set ::port_group u_fill_router.u_port_stage
 set third_north [expr { ($keepout_x0 - $north_x0) / 3 }]
 set third_south [expr { ($south_x1 - $south_x0) / 3 }]
 set third_west [expr { ($north_y0 - $south_y1) / 3 }]
@@ -148,6 +151,8 @@ foreach iterm $sinks {
     set group [$inst getName]
   } elseif { [string match ICG* [$master getName]] } {
     set group [$inst getName]
+  } elseif { [string match "$::port_group.*" [$inst getName]] } {
+    set group $::port_group
   } else {
     set group ""
     set nearest 1e9
