@@ -56,6 +56,7 @@ export POST_CTS_TCL = $(IPE_SCRIPTS)/top_clock_tree_finish.tcl
 export IPE_FLOW_SDC = $(SDC_FILE)
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL -max_skew 25
 export HOLD_SLACK_MARGIN = 15
+export IPE_FILL_HOLD_MARGIN = 10
 
 # routing
 export FASTROUTE_TCL = $(IPE_SCRIPTS)/top_fastroute.tcl

@@ -345,10 +345,52 @@ read_sdc $::env(IPE_FLOW_SDC)
 # shift paths; sign-off times each mode with its own case analysis
 unset_case_analysis [get_ports scan_en]
 
-# Repair setup and hold on the built tree
+source [file join $::env(IPE_SCRIPTS_DIR) fill_port_paths.tcl]
+
+# Keep hold buffers off the nets that a fill input shares. Each data and address
+# bit feeds the port stage's skid register directly and its output register
+# through the skid mux, one gate later. A hold buffer on the shared net would
+# give the output register the skid register's longer hold delay, and that path
+# has little setup slack at SS, so each register's delay goes on its own branch.
+set shared_nets {}
+foreach port [get_ports {fill_valid fill_data[*] fill_addr[*]}] {
+  set port_net [get_nets -of_objects $port]
+  lappend shared_nets $port_net
+  foreach load [get_pins -of_objects $port_net -filter "direction == input"] {
+    lappend shared_nets {*}[get_nets -of_objects [get_pins -of_objects [$load instance] -filter "direction == output"]]
+  }
+}
+set_dont_touch $shared_nets
+puts "clock tree: [llength $shared_nets] shared fill input nets kept from hold repair"
+
+# Repair setup and hold on the built tree, with the fill port paths held back
+# from hold repair
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+lassign [fill_port_paths] port_nets port_cells
+set_dont_touch $port_nets
 repair_timing_helper
+
+# Repair hold on the fill port paths alone, to their own margin and with SLVT
+# buffers. A hold buffer there adds about 2.5 ps at SS for each ps at FF in RVT
+# and under 2 ps in SLVT, and the flow's margin would take all the setup slack
+# of the output register's path.
+unset_dont_touch $port_nets
+set_dont_touch $shared_nets
+set slower_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}]
+set_dont_use $slower_buffers
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(IPE_FILL_HOLD_MARGIN) -verbose
+unset_dont_use $slower_buffers
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Keep the fill port paths' nets and gates as they are until the global route's
+# repair has run. That repair otherwise resizes their hold buffers to faster
+# cells for area and cannot pad them again.
+lassign [fill_port_paths] port_nets port_cells
+set_dont_touch $port_nets
+set_dont_touch $port_cells
+puts "clock tree: [llength $port_nets] fill port nets and [llength $port_cells] gates kept after their hold repair"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -356,3 +398,8 @@ report_clock_skew
 report_clock_latency -clock core_clk
 puts "clock tree setup: wns [sta::format_time [sta::worst_slack_cmd max] 3] tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts "clock tree hold: wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+
+# Report the fill port stage's inputs
+set port_stage_inputs [get_pins u_fill_router.u_port_stage.*/D]
+report_checks -path_delay max -to $port_stage_inputs -group_path_count 3 -format end
+report_checks -path_delay min -to $port_stage_inputs -group_path_count 3 -format end
