@@ -617,18 +617,18 @@ spacing on M5 to M7. The farthest slice pins lie about 500 um of trunk from the
 entry.
 
 The top's registers are split into three regions in each band. Each region,
-each clock gate, each reorder bank and each slice gets a tap buffer, at the
-centre of its registers or just outside its clock pin, fed from the nearest
-trunk buffer. The tree builder grows the leaves below each register tap and
-each clock gate, and leaves the trunk and the taps of the slices and banks as
-they are. The groups then arrive at different times, because the trunk reaches
-the far slice pins last. Delay cells (BUFx4f) are added before each early
-group's tap until every group meets the latest one at SS and FF within half a
-cell. A slice counts as its clock pin's arrival plus the mean insertion of its
-registers, which the slice's views record at each corner. A delay cell scales
-from SS to FF a little unlike the wire-heavy trunk and the slices' trees, so a
-cell is added only where it brings its group closer on the mean of both
-corners.
+each clock gate, each reorder bank, each slice and the fill port stage gets a
+tap buffer, at the centre of its registers or just outside its clock pin, fed
+from the nearest trunk buffer. The tree builder grows the leaves below each
+register tap and each clock gate, and leaves the trunk and the taps of the
+slices and banks as they are. The groups then arrive at different times,
+because the trunk reaches the far slice pins last. Delay cells (BUFx4f) are
+added before each early group's tap until every group meets the latest one at
+SS and FF within half a cell. A slice counts as its clock pin's arrival plus
+the mean insertion of its registers, which the slice's views record at each
+corner. A delay cell scales from SS to FF a little unlike the wire-heavy trunk
+and the slices' trees, so a cell is added only where it brings its group closer
+on the mean of both corners.
 
 ``axi_clk`` enters the south edge and is repeated from its pin to the AXI mux,
 which stands beside the scan clock pin on the west edge. Delay cells behind the
@@ -661,8 +661,31 @@ the functional ones do.
 The built insertion is about 55 ps over the 440 ps target at SS. The trunk
 takes about 210 ps at SS from the root to the far slice pins, which is about
 0.4 ps a micron with BUFx12f cells at 0.63 V, and the slices add their 190 ps.
-The fill port's shortest paths therefore take one or two hold buffers at FF,
-which costs them about 20 ps of their 160 ps of setup slack at SS.
+
+The fill port stage's tap gets its delay cells last, until the stage meets the
+mean of the top's registers at both corners rather than the latest group. On
+the routed top the derates take about 0.15 L of the port's window, not 0.1 L,
+because the late and early arrivals of the register nearest the mean lie about
+7% either side of it, 72 ps apart at SS and 42 ps at FF (top 65). The shortest fill path is
+also shorter than the budget above assumed, because each bit reaches the skid
+register through the input buffer and one AO22 (about 31 ps at FF) and the
+output register through both AO22 cells. At the mean, the skid register's path
+then needs about 30 ps of hold delay at FF and the output register's about
+15 ps, while the output register's path keeps about 75 to 95 ps of setup slack
+at SS before any hold delay. A hold buffer adds about 2.5 ps at SS for each ps
+at FF in RVT and under 2 ps in SLVT, so the output register's hold delay must
+stay under about 30 ps at FF in RVT cells, or 40 ps in SLVT cells.
+
+The flow therefore repairs the fill port paths' hold on their own, after the
+rest of the top. Each register is padded on its own branch, never on the net
+that the two registers of a bit share, because the output register would
+otherwise carry the skid register's longer delay. With SLVT buffers and a
+margin of 10 ps, the output register's path takes 15 + 10 ps and up to one
+buffer step of about 8 ps, 33 ps at FF or about 65 ps at SS, which leaves 10 ps
+or more of its setup slack at SS for the routed clock to move. The flow's
+own 15 ps margin, in RVT cells, took three buffers (99 ps at SS) on that path.
+These paths are then kept from the later repairs until the global route's
+repair has run, and the timing ECO on the routed wires may size and pad them.
 
 Scan and clock gating
 ---------------------

@@ -661,6 +661,24 @@ something.
      - 56
      - 0
      - 152.442 x 191.268
+   * - top 64
+     - 29,874
+     - routed, ECO stopped, fill port paths kept by their nets only
+     - not signed off
+     - not signed off
+     - -18.4 (fill port stage at FF)
+     - not kept
+     - not kept
+     - 380.11 x 494.10
+   * - top 65
+     - 29,874
+     - GDS, fill port stage on its own tap and hold repair
+     - +12.8
+     - 0
+     - +4.3
+     - 15
+     - 0
+     - 380.11 x 494.10
 
 Slice utilization at the floorplan is 62.0% to 62.1% in every slice run. The
 top's utilization, with the slices counted as macros, is 80% up to run 8 and
@@ -704,6 +722,12 @@ no row of its own. Top 63's slack is the sign-off command's (``--only
 slack``), after its timing ECO.
 Slice 16 gates each Bloom and fence bank's clock (``power_recovery.rst``),
 and its figures are the sign-off command's from its whole run.
+Tops 64 and 65 are laid out on the gated slices, with the fill port stage on
+a clock tap of its own and its hold repaired apart from the rest of the top
+(``top_fill_port.rst``). Top 64's hold is the router's timer on an extraction
+of its routed database, since its timing ECO stopped and the sign-off command
+did not run on it. Top 65's slack is the sign-off command's (``--only
+slack``), after its timing ECO.
 
 Records
 -------
@@ -766,3 +790,6 @@ Records
 * ``top_revision3_base.rst``: the first layout of both levels from the revision
   3 RTL of release 3.0, the fill port stage bits that miss setup at the top and
   why the timing ECO's repair was taken back.
+* ``top_fill_port.rst``: the fill port stage's setup miss at the top, traced to
+  the derates and the flow's hold repair, and the stage's own clock tap and
+  hold repair that close it.
