@@ -758,7 +758,7 @@ gates finds what it needs within one cluster. Three mixes are used.
      - ``SDFHx1``
      - 1
      - 1
-     - 3
+     - 5
    * - Tie low
      - ``TIELOx1``
      - 1
@@ -768,7 +768,7 @@ gates finds what it needs within one cluster. Three mixes are used.
      -
      - 15
      - 20
-     - 46
+     - 48
 
 Every cell is LVT, from the restricted list, at x1 drive or more, so that a
 spare can stand in a path at 1.4 GHz. The flop is LVT too, because an RVT flop
@@ -783,9 +783,19 @@ slice's engine channel and north strip take the full mix, except over the
 engines' control band, the north fifth of the engine channel and the strip
 above it, where the control registers of all 20 engines stand. A fix in the
 engine is made once for each engine, so the clusters there take the engine
-mix. Its 7 clusters hold 21 flops, 28 inverters and 21 of every other gate
+mix. Its 7 clusters hold 35 flops, 28 inverters and 21 of every other gate
 kind, enough for a counter bit with its reset (a flop, XOR2, NAND2 and AND2) in
 every engine, each within 20 um of the engine's own registers.
+
+The crossbar's grant logic pulls the 20 engines' request registers
+(``state_request``) into one clump, and the placer puts that clump wherever
+the crossbar lands. In release 3.0's first gated slice it landed above the
+east fence column, where only 12 of the 20 found a spare flop of their own. A
+placement region of 6 by 6 um at the centre of the channel's four engine-mix
+clusters now holds the request registers during global placement, and each
+engine-mix cluster carries five flops, so that the 20 flops of those four
+clusters lie within the reach of the whole clump. The other control registers
+and the crossbar stay free.
 
 Spare flops
 ~~~~~~~~~~~

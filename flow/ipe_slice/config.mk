@@ -34,6 +34,8 @@ export IO_CONSTRAINTS = $(IPE_SCRIPTS)/pins_slice.tcl
 # placement
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(IPE_SCRIPTS)/slice_regions.tcl
+export PRE_GLOBAL_PLACE_TCL = $(IPE_SCRIPTS)/slice_regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(IPE_SCRIPTS)/pins_slice.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IPE_SCRIPTS)/spare_flops_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(IPE_SCRIPTS)/slice_global_place_finish.tcl

@@ -51,7 +51,7 @@ set ::ipe_spare_gates(engine) {
 # Scan flops and tie cells of each mix; every flop's D takes the first tie cell
 set ::ipe_spare_flops(light) 1
 set ::ipe_spare_flops(full) 1
-set ::ipe_spare_flops(engine) 3
+set ::ipe_spare_flops(engine) 5
 set ::ipe_spare_ties(light) 1
 set ::ipe_spare_ties(full) 2
 set ::ipe_spare_ties(engine) 3

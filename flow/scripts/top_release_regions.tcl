@@ -9,4 +9,4 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
-puts "top regions: released"
+puts "regions: released"
