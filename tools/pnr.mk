@@ -71,7 +71,7 @@ endef
 
 .PHONY: floorplan-slice place-slice abstract-slice image-slice floorplan-top place-top image-top
 
-$(SLICE_WORK)/floorplan.mk: $(SLICE_NETLIST) $(PNR_ROOT)/flow/floorplan.py
+$(SLICE_WORK)/floorplan.mk: $(SLICE_NETLIST) $(PNR_ROOT)/flow/floorplan.py $(PNR_ROOT)/flow/scripts/spare_cells.tcl
 	mkdir -p $(SLICE_WORK)
 	python3 $(PNR_ROOT)/flow/floorplan.py slice --netlist $(SLICE_NETLIST) --lef $(SLICE_LEFS) --out $(SLICE_WORK)/floorplan
 
@@ -135,7 +135,7 @@ views-slice:
 	  $(PNR_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/scripts/write_views.tcl > $(SLICE_WORK)/views_typical.log 2>&1
 	grep -h "^views:" $(SLICE_WORK)/views_slow.log $(SLICE_WORK)/views_fast.log $(SLICE_WORK)/views_typical.log
 
-$(TOP_WORK)/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT) $(PNR_ROOT)/flow/floorplan.py
+$(TOP_WORK)/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT) $(PNR_ROOT)/flow/floorplan.py $(PNR_ROOT)/flow/scripts/spare_cells.tcl
 	mkdir -p $(TOP_WORK)
 	python3 $(PNR_ROOT)/flow/floorplan.py top --netlist $(TOP_NETLIST) --lef $(TOP_LEFS) --out $(TOP_WORK)/floorplan
 
