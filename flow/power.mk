@@ -33,3 +33,11 @@ test-power-breakdown:
 	  grep -q "$$expected" $(POWER_TEST_DIR)/$$name.log || { echo "test-power-breakdown: FAIL, no line with '$$expected'"; exit 1; }; \
 	done
 	@echo "test-power-breakdown: PASS, three bad inputs rejected"
+
+# Pictures of both levels with their clock gates in red and memories in orange
+.PHONY: image-gates
+image-gates:
+	$(SPARES_PYTHON) scripts/gate_picture.py --def $(SLICE_RESULTS)/6_final.def --lef $(SLICE_LEFS) \
+	  --out doc/gates_slice.png
+	$(SPARES_PYTHON) scripts/gate_picture.py --def $(TOP_RESULTS)/6_final.def --lef $(TOP_LEFS) \
+	  --out doc/gates_top.png

@@ -187,6 +187,27 @@ foreach inst [stage_members {u_dispatch.g_queue\[2\].* u_dispatch.g_queue\[3\].*
 }
 lappend groups [list dispatch_south $west_x0 $west_x1 0.0 {}]
 
+# The reorder buffer's registers stand at the west end of the north band,
+# between the west band and the reorder banks. Its grant reads the valid and
+# sequence bits of all four response spines and returns their ready bits in
+# the same cycle, and the south slices' spines come up the west band, so a
+# reorder buffer left to drift east past its banks put 150 um more wire on
+# that path and missed setup by 45 ps.
+lassign $fp_north_band north_x0 north_y0 north_x1 north_y1
+set reorder_x1 $north_x1
+foreach entry $fp_macros {
+  lassign $entry name x y orient
+  if { [string match u_rob.* $name] } {
+    set reorder_x1 [expr { min($reorder_x1, $x) }]
+  }
+}
+foreach inst [stage_members {u_rob.*}] {
+  if { [[$inst getMaster] getType] eq "CORE" && ![info exists owner($inst)] } {
+    set owner($inst) reorder
+  }
+}
+lappend groups [list reorder $west_x1 $reorder_x1 $north_y0 {}]
+
 absorb_fanin owner
 
 # Size each region for its cells and make it
@@ -211,7 +232,9 @@ foreach entry $groups {
   } elseif { $name eq "through3" } {
     set edge_y $through3_y
   }
-  if { $name in {through2 through3 run_bounds dispatch_south} || $edge_y > $south_y1 } {
+  if { $name eq "reorder" } {
+    set box [list $x0 $edge_y $x1 $north_y1]
+  } elseif { $name in {through2 through3 run_bounds dispatch_south} || $edge_y > $south_y1 } {
     set box [list $x0 $edge_y $x1 [expr { $edge_y + $depth }]]
   } else {
     set box [list $x0 [expr { $edge_y - $depth }] $x1 $edge_y]
