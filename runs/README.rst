@@ -679,6 +679,69 @@ something.
      - 15
      - 0
      - 380.11 x 494.10
+   * - top 66
+     - see note
+     - register clock gates, release 3.0 base slices
+     - +3.4
+     - 0
+     - +3.1
+     - 3
+     - 0
+     - 380.11 x 494.10
+   * - top 67
+     - see note
+     - GDS, slice 16, reorder bank gates
+     - +0.3
+     - 0
+     - +1.3
+     - not kept
+     - 0
+     - 380.11 x 494.10
+   * - top 68
+     - see note
+     - GDS, clock gates in SLVT
+     - +5.3
+     - 0
+     - -1.1
+     - not kept
+     - not kept
+     - 380.11 x 494.10
+   * - top 69
+     - see note
+     - GDS, tree skew bound 15 ps
+     - +5.3
+     - 0
+     - -1.1
+     - not kept
+     - not kept
+     - 380.11 x 494.10
+   * - top 70
+     - see note
+     - GDS, gates at their registers' centre
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not kept
+     - 380.11 x 494.10
+   * - top 71
+     - see note
+     - GDS, slice 17, fill port tap
+     - -45.6
+     - not kept
+     - -0.4
+     - 1
+     - 0
+     - 380.11 x 494.10
+   * - top 72
+     - see note
+     - GDS and views, reorder region, release 3.0
+     - +10.0
+     - 0
+     - +4.4
+     - 7
+     - 0
+     - 380.11 x 494.10
 
 Slice utilization at the floorplan is 62.0% to 62.1% in every slice run. The
 top's utilization, with the slices counted as macros, is 80% up to run 8 and
@@ -728,6 +791,16 @@ a clock tap of its own and its hold repaired apart from the rest of the top
 of its routed database, since its timing ECO stopped and the sign-off command
 did not run on it. Top 65's slack is the sign-off command's (``--only
 slack``), after its timing ECO.
+
+Tops 66 to 72 carry the top's register clock gates (``top_clock_gates.rst``
+and ``top_gated_closure.rst``). Their netlists differ from top 63's only by the
+gates, the copies of valid registers and, from top 67, the reorder banks'
+gates, and the counts were not read for each. Top 66 is laid out on the
+release 3.0 base slices, tops 67 to 70 on slice 16 and tops 71 and 72 on slice
+17. Top 69 gave top 68's layout to the last figure. Where a run's overflow or
+TNS reads "not kept", its work folder was reused before it was read. Slice 17
+holds the engines' request registers in a placement region at the centre of
+the engine spare clusters, with five flops in each of those clusters.
 
 Records
 -------
