@@ -1129,6 +1129,89 @@ at SS, +4.7 ps at FF), the new paths have at least +34.6 ps of setup at SS and
 +27.5 ps of hold at FF, and power and drop are unchanged. Where the Release
 2.0 section gives a figure of the top, it holds for release 2.1 too.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new base of both levels, laid out from the revision 3 RTL,
+whose clocks follow the block's activity. Its ports, pins and pin order,
+registers, results and timing budgets are release 2.1's, and ``ID`` still
+reads 0x1FE0_0003, because neither function nor registers change. The
+outlines, macro places, bands, power grid and bumps are release 2.0's. Take
+every view of both levels anew from ``make views``, because every cell has a
+new place and the clock trees are new.
+
+Gated clocks
+~~~~~~~~~~~~
+
+Every memory's clock now passes a clock gate of its own beside its clock pin:
+each Bloom and fence bank in the slice, enabled by the bank's read or write,
+and each reorder bank's write and read clock at the top, enabled by that
+port's own enable. The top's run bounds, dispatch slots and both request spine
+stages have register clock gates too, 5,972 of the top's 7,987 flops in all.
+Every gate's test enable is ``scan_en``, so in shift mode every gate is open
+and the scan clock reaches every bank and register as before. The lookup and
+fill port stages stay ungated at the registers' mean, so the port budgets and
+the port skew are unchanged for you (port skew at the top 17.4 ps in the
+sign-off).
+
+For clock planning, the slice's clock pin now drives a tree whose bank
+branches switch only in enabled cycles, and the slice's views give its
+insertion as before (``build/views``, 183 ps mean at SS). The top's mean
+insertion is 540.9 ps at SS (release 2.0: 477.2 ps), because its gated
+groups carry more delay cells at their taps. The clock entry pin, the clock
+muxes and the modes are unchanged.
+
+Power and IR
+~~~~~~~~~~~~
+
+.. list-table:: Power of release 3.0 (sign-off power check, TT, mode func)
+   :header-rows: 1
+
+   * - Figure
+     - Slice (each of four)
+     - Block
+   * - Whole workload run, signed off
+     - 64.49 mW (release 2.0: 103.26 mW)
+     - 289.96 mW (release 2.0: 466.62 mW), of which the top's own cells
+       22.76 mW
+   * - While lookups stream at one a cycle, estimate
+     - about 81 mW
+     - about 380 mW
+
+The whole-run figure is the signed-off one, over the bench's workload, in
+which lookups stream in five phases and fills and drains take the rest of the
+time. Because the clocks now follow activity, the power while lookups stream
+is higher. The streaming figure is an upper estimate that scales the measured
+power by the banks' and queues' duties while streaming (the power record,
+section Whole run and streaming), not a measured figure. Plan the supply and
+the IR budget of the streaming phases with it.
+
+The static drop at the whole-run power is 0.26% (1.83 mV) in the slice and
+1.15% (8.05 mV) on ``VDD`` and 1.14% on ``VSS`` at the top, 1.41% of the supply
+together against the 3% budget. The drop scales with the current, so at the
+streaming estimate it would be about 1.3 times these figures, still within
+the budget. The macros keep the specification's estimates in both analyses.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+Each engine-mix spare cluster in the slice now holds five scan flops, so a
+slice carries 976 spares (release 2.0: 962) and 71 spare flops. The top's
+spares are release 2.0's. The slice has 12 chains of 768 or 769 flops and the
+top 56 chains at its ports, none over 999 flops.
+
+Sign-off of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were signed off from a clean clone of commit ef1faab (the run
+records, section Release 3.0): SIGNOFF PASS on slice 17 (28 checks) and on top
+72 (29 checks, the power goals among them), with setup at SS of +24.0 ps and
++10.0 ps and hold of +10.6 ps and +4.4 ps. Timed flat through four copies of
+slice 17, top 72 gives +13.0 ps of setup at SS and +12.6 ps of hold at FF. The
+project's clock tree report finds the skew of the top's own registers 37.4 ps
+at SS and 30.5 ps at FF against its 30 ps limit, which stays open. The sign-off
+command's own clock checks pass. The release bars were not run.
+
 Not delivered
 -------------
 

@@ -654,11 +654,20 @@ something.
      - 380.11 x 494.10
    * - slice 16
      - 40,624
-     - GDS and views, bank clock gates
+     - GDS, bank clock gates
      - +19.8
      - 0
      - +10.8
      - 56
+     - 0
+     - 152.442 x 191.268
+   * - slice 17
+     - 40,624
+     - GDS and views, engine request region, release 3.0
+     - +24.0
+     - 0
+     - +10.6
+     - 32
      - 0
      - 152.442 x 191.268
    * - top 64
@@ -798,9 +807,12 @@ gates, the copies of valid registers and, from top 67, the reorder banks'
 gates, and the counts were not read for each. Top 66 is laid out on the
 release 3.0 base slices, tops 67 to 70 on slice 16 and tops 71 and 72 on slice
 17. Top 69 gave top 68's layout to the last figure. Where a run's overflow or
-TNS reads "not kept", its work folder was reused before it was read. Slice 17
-holds the engines' request registers in a placement region at the centre of
-the engine spare clusters, with five flops in each of those clusters.
+TNS reads "not kept", its work folder was reused before it was read. Slice 16
+passed its whole sign-off but failed the project's spare check, with 8 of the
+20 engines' request registers short of a spare flop of their own within 20 um.
+Slice 17 holds those registers in a placement region at the centre of the
+engine spare clusters, with five flops in each of those clusters, and its
+figures are those of the release 3.0 record run.
 
 Records
 -------
@@ -866,3 +878,11 @@ Records
 * ``top_fill_port.rst``: the fill port stage's setup miss at the top, traced to
   the derates and the flow's hold repair, and the stage's own clock tap and
   hold repair that close it.
+* ``power_recovery.rst``: the power breakdown of the release 3.0 base by
+  group, unit and macro, the plan of the clock gates with their estimates, and
+  each fix's measured saving.
+* ``top_clock_gates.rst``: the top's register clock gates, their enables, the
+  timing estimates written before their RTL, and the checks on the gated RTL.
+* ``top_gated_closure.rst``: tops 66 to 72, the reorder buffer's placement
+  region that closed setup, and the three attempts at the top's skew.
+* ``release_3_0.rst``: release 3.0 against release 2.0, and its record run.

@@ -126,3 +126,74 @@ enabled edge (the Bloom block registers under ``read_valid`` and the
 engines' fence capture one cycle after their grant), never later, so no
 reader sees a difference. The RTL keeps ``ce_in`` on the enable, so that the
 bank model and the equivalence check see the enable at the bank itself.
+
+Measured
+--------
+
+Release 3.0's record run (``runs/release_3_0.rst``) signed off slice 17 and
+top 72 from commit ef1faab with every fix of the plan in place. Its power
+checks give the tables below, written by the same script.
+
+.. include:: power/slice_3_0.rst
+
+.. include:: power/top_3_0.rst
+
+.. list-table:: Each fix, estimated before its layout and measured
+   :header-rows: 1
+
+   * - Fix
+     - Estimated saving
+     - Measured
+   * - Bank clock gates in the slice
+     - 37.5 mW a slice
+     - The banks' Liberty power fell from 46.29 to 8.06 mW a slice (38.23
+       mW). The slice draws 64.49 mW against 103.26 mW, 38.77 mW less, and
+       155.1 mW less for the four slices.
+   * - Register gates at the top (run bounds, request spine, dispatch)
+     - 8 to 11 mW of the top's own cells
+     - The top's own cells draw 22.76 mW against 33.35 mW, 10.59 mW less.
+       The flops fell from 14.68 to 5.77 mW, the data buffers from 8.17 to
+       7.10 mW and the combinational cells from 1.95 to 1.83 mW. The clock
+       tree fell only from 8.42 to 7.89 mW, because the gated groups took
+       753 delay cells at their taps where top 63 had 217.
+   * - Reorder bank gates
+     - about 11 mW
+     - The reorder banks' Liberty power fell from 15.11 to 3.99 mW (11.12
+       mW).
+
+The block draws 289.96 mW against 466.75 mW at the base, 176.79 mW less.
+Gating coverage rose from 2.4% to 74.8% of the top's flops (dispatch 2,208 of
+2,244, request spine 2,944 of 2,972, run bounds 632 of 693). The slice's
+coverage is unchanged at 6,588 of 9,226 flops, since its new gates clock
+banks, not flops.
+
+Not done: the slice's input queue (749 ungated flops, 1.20 mW at the base) and
+response queue, the top's response spine (744 flops, 1.29 mW) and fill router
+(477 flops, 0.95 mW) stay ungated. The goals were met without them, and the
+response spine's ready comes from the reorder buffer's grant, which no gate's
+enable may take. Nothing in this record is claimed that the power check did
+not show.
+
+Whole run and streaming
+-----------------------
+
+The figures above are over the whole workload run, in which lookups stream in
+five measuring phases at one lookup a cycle and the rest of the time is spent
+loading fills and draining. While lookups stream, each slice takes one lookup
+in four cycles, against 0.131 over the whole run, and the banks, engines and
+queues are busier. No power check was run over a streaming phase alone. An
+estimate scales the measured figures by the duties:
+
+- Bloom banks at a duty of 0.25 (0.140 over the run) and fence banks at 0.44
+  (0.229 over the run, taking every fence access of the run as a lookup
+  read) raise the slice's bank power from 8.06 to about 14.9 mW.
+- The slice's own cells, 10.88 mW over the run, are taken at 0.25 / 0.131
+  times that figure, about 20.8 mW. This overstates them, since the ungated
+  part of the clock tree does not scale.
+- At the top, the own cells are taken at 1.0 / 0.526 times 22.76 mW, about
+  43 mW, and the reorder banks at a duty of 0.5, about 7.6 mW.
+
+That gives about 81 mW a slice and about 380 mW for the block while lookups
+stream, as an upper estimate and not a measured figure. Supply and IR
+planning for the streaming phases should use it rather than the whole-run
+figure.

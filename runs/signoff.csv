@@ -2,40 +2,41 @@ name,figure,value
 ipe_slice,bench_latency_cycles,55
 ipe_slice,bench_lookups_per_kcycle,1000
 ipe_slice,bench_search_step_cycles,4
-ipe_slice,cell_area_um2,7518.235
-ipe_slice,core_area_um2,28576.742
-ipe_slice,die_area_um2,29084.977
+ipe_slice,cell_area_um2,7622.06
+ipe_slice,core_area_um2,28648.3
+ipe_slice,die_area_um2,29157.3
 ipe_slice,excepted_endpoints,0
 ipe_slice,exceptions,2
-ipe_slice,hold_slack_ns,0.007751
+ipe_slice,hold_slack_ns,0.010601
 ipe_slice,period_ns,0.714
-ipe_slice,power_mw,103.257
-ipe_slice,setup_slack_ns,0.020371
-ipe_slice,synth_cells,40636
-ipe_slice,timed_endpoints,39242
-ipe_slice,wire_length_um,451698.685
+ipe_slice,power_mw,64.4866
+ipe_slice,setup_slack_ns,0.024017
+ipe_slice,synth_cells,40624
+ipe_slice,timed_endpoints,39294
+ipe_slice,wire_length_um,448410
 ipe_top,bench_latency_cycles,55
 ipe_top,bench_lookups_per_kcycle,1000
 ipe_top,bench_search_step_cycles,4
-ipe_top,cell_area_um2,6577.957
-ipe_top,core_area_um2,187810.375
-ipe_top,die_area_um2,187810.375
+ipe_top,cell_area_um2,7676.85
+ipe_top,core_area_um2,187810
+ipe_top,die_area_um2,187810
 ipe_top,excepted_endpoints,124
 ipe_top,exceptions,10
-ipe_top,hold_slack_ns,0.004726
+ipe_top,hold_slack_ns,0.004396
 ipe_top,max_delays_ns,0.714
 ipe_top,period_ns,0.714
-ipe_top,power_mw,466.616
-ipe_top,setup_slack_ns,0.007649
-ipe_top,synth_cells,29814
-ipe_top,timed_endpoints,34616
-ipe_top,wire_length_um,872167.937
+ipe_top,power_mw,289.955
+ipe_top,setup_slack_ns,0.009966
+ipe_top,synth_cells,29987
+ipe_top,timed_endpoints,34724
+ipe_top,top_cells_power_mw,22.7582
+ipe_top,wire_length_um,932470
 ipe_top_eco2,bench_latency_cycles,55
 ipe_top_eco2,bench_lookups_per_kcycle,1000
 ipe_top_eco2,bench_search_step_cycles,4
-ipe_top_eco2,cell_area_um2,6577.957
-ipe_top_eco2,core_area_um2,187810.375
-ipe_top_eco2,die_area_um2,187810.375
+ipe_top_eco2,cell_area_um2,6577.96
+ipe_top_eco2,core_area_um2,187810
+ipe_top_eco2,die_area_um2,187810
 ipe_top_eco2,excepted_endpoints,124
 ipe_top_eco2,exceptions,10
 ipe_top_eco2,hold_slack_ns,0.004726
@@ -45,4 +46,4 @@ ipe_top_eco2,power_mw,466.617
 ipe_top_eco2,setup_slack_ns,0.007656
 ipe_top_eco2,synth_cells,29868
 ipe_top_eco2,timed_endpoints,34620
-ipe_top_eco2,wire_length_um,872875.779
+ipe_top_eco2,wire_length_um,872876
