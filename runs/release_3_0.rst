@@ -162,8 +162,9 @@ Runs
        power passed. The clock tree report failed on the top's skew at SS and
        FF only.
    * - ``make views``
-     - the same clone
-     - see below
+     - the same clone, after the sign-off
+     - passed in 287 s: both levels' views written one corner a session and
+       read back, 17 checks passed for the slice and 20 for the top
 
 The sign-off command ran with ``--record``, so ``runs/signoff.csv`` holds
 release 3.0's figures from this run. ``make signoff`` was not run as one
