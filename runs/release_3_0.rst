@@ -149,7 +149,8 @@ Runs
      - Result
    * - ``.ci/run`` (the test command, ``make ci``)
      - clean clone of ef1faab, empty home folder
-     - passed in 1,806 s (30.1 minutes)
+     - passed in 1,806 s (30.1 minutes), and in 1,524 s (25.4 minutes) from
+       a clean clone of 555e542, which adds the records of this run
    * - ``make layouts`` and ``make equiv-final``, then the sign-off command at
        both levels with ``--record``, then the project's checks as ``make
        signoff`` runs them
