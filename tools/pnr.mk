@@ -198,7 +198,28 @@ route-top: $(TOP_WORK)/floorplan.mk
 gds-top: $(TOP_WORK)/floorplan.mk
 	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) finish,$(TOP_INPUTS))
 
-.PHONY: eco-top
+.PHONY: trim-top eco-top
+
+# Clock trim of the routed and filled top, run by laypnr: each group's delay cells
+# change threshold voltage until the groups meet at SS on the routed wires
+# (flow/scripts/clock_trim.tcl). No wire changes, so the timing ECO follows it.
+trim-top: $(TOP_RESULTS)/5_3_trim.odb
+
+$(TOP_RESULTS)/5_3_trim.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(PNR_ROOT)/flow/scripts/clock_trim.tcl
+	$(call top_trim_session,fast,$(FAST_CELL_LIBS) $(TOP_RAMS) $(SLICE_RESULTS)/ipe_slice_fast.lib,$<)
+	$(call top_trim_session,slow,$(SLOW_CELL_LIBS) $(TOP_RAMS) $(SLICE_RESULTS)/ipe_slice_slow.lib,$<)
+	$(call top_trim_session,check,$(FAST_CELL_LIBS) $(TOP_RAMS) $(SLICE_RESULTS)/ipe_slice_fast.lib,$<)
+	mv $@.tmp $@
+
+# $(1) step, $(2) libraries of its corner, $(3) routed layout
+define top_trim_session
+	TRIM_STEP=$(1) TRIM_LIBS="$(2)" TRIM_IN=$(3) TRIM_OUT=$(TOP_RESULTS)/5_3_trim.odb.tmp \
+	  TRIM_SPEF=$(TOP_WORK)/trim.spef TRIM_FAST=$(TOP_WORK)/clock_trim_fast.txt TRIM_REPORT=$(TOP_WORK)/clock_trim.rpt \
+	  PLATFORM_DIR=$(PNR_PLATFORM) FUNC_SDC=$(PNR_ROOT)/constraints/ipe_top_func.sdc SLICE_VIEWS=$(SLICE_RESULTS) \
+	  $(PNR_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/scripts/clock_trim.tcl > $(TOP_WORK)/trim_$(1).log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/trim_$(1).log; exit 1; }
+	grep "^clock trim:" $(TOP_WORK)/trim_$(1).log
+endef
 
 # Timing ECO of the routed and filled top in both modes, run by laypnr. The result
 # replaces 5_route.odb with the ECO's own time, so that the finish stage starts from it
@@ -217,7 +238,7 @@ $(TOP_WORK)/eco_margins.txt: FORCE
 .PHONY: FORCE
 FORCE:
 
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(PNR_ROOT)/tools/top_eco.tcl $(TOP_WORK)/eco_margins.txt
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_trim.odb $(PNR_ROOT)/tools/top_eco.tcl $(TOP_WORK)/eco_margins.txt
 	ECO_IN=$< ECO_OUT=$@.tmp ECO_SPEF=$(TOP_WORK)/eco.spef PLATFORM_DIR=$(PNR_PLATFORM) \
 	  FUNC_SDC=$(PNR_ROOT)/constraints/ipe_top_func.sdc SHIFT_SDC=$(PNR_ROOT)/constraints/ipe_top_shift.sdc \
 	  SLOW_LIBS="$(SLOW_CELL_LIBS) $(TOP_RAMS) $(SLICE_RESULTS)/ipe_slice_slow.lib" \
