@@ -61,7 +61,7 @@ early-top:
 layouts:
 	$(MAKE) libs synth-slice synth-top check-cells
 	$(MAKE) floorplan-slice place-slice gds-slice views-slice
-	$(MAKE) floorplan-top place-top cts-top grt-top route-top eco-top gds-top
+	$(MAKE) floorplan-top place-top cts-top grt-top route-top trim-top eco-top gds-top
 	python3 flow/bumps.py $(TOP_RESULTS)/6_final.def signoff/ipe_top_bumps.toml
 
 # every landing: models, function, synthesis, layout, early sign-off, equivalence
