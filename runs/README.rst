@@ -744,10 +744,19 @@ something.
      - 380.11 x 494.10
    * - top 72
      - see note
-     - GDS and views, reorder region, release 3.0
+     - GDS and views, reorder region
      - +10.0
      - 0
      - +4.4
+     - 7
+     - 0
+     - 380.11 x 494.10
+   * - top 73
+     - see note
+     - GDS and views, clock trim, release 3.0
+     - +15.7
+     - 0
+     - +5.3
      - 7
      - 0
      - 380.11 x 494.10
@@ -812,6 +821,10 @@ passed its whole sign-off but failed the project's spare check, with 8 of the
 20 engines' request registers short of a spare flop of their own within 20 um.
 Slice 17 holds those registers in a placement region at the centre of the
 engine spare clusters, with five flops in each of those clusters, and its
+figures are those of the release 3.0 record run.
+Top 73 is top 72's layout with the clock trim after routing
+(``top_gated_closure.rst``): the same placement, tree and routes, with 97 of
+its 753 delay cells moved from SLVT to LVT or RVT before the timing ECO. Its
 figures are those of the release 3.0 record run.
 
 Records

@@ -1,4 +1,4 @@
-Closing the gated top (tops 66 to 72)
+Closing the gated top (tops 66 to 73)
 =====================================
 
 Release 3.0's top carries 29 new register clock gates (``top_clock_gates.rst``)
@@ -51,6 +51,11 @@ registers (limit 30 ps).
      - +10.0
      - +4.4
      - 37.4 / 27.3 / 30.5
+   * - top 73
+     - top 72 with the clock trim after routing
+     - +15.7
+     - +5.3
+     - 18.3 / 14.2 / 22.9
 
 Reorder buffer
 --------------
@@ -95,6 +100,79 @@ gated groups end late at SS and early at FF. Three changes were tried:
   since some gates stood at one end of their registers. The skew at SS rose
   to 41.3 ps.
 
-None was kept. The item stays in ``tb/pending`` with top 72's figures: 37.4
-ps at SS and 30.5 ps at FF. The sign-off command's own clock checks pass, and
-setup, hold and flat timing meet with this skew.
+None was kept, and top 72 went into ``tb/pending`` with 37.4 ps at SS and
+30.5 ps at FF.
+
+Clock trim (top 73)
+-------------------
+
+The three attempts above changed the tree before routing and were judged on
+the routed top. Measured on top 72's routed wires, group by group (each tap's
+registers, midway between early and late arrival as the report takes them),
+the cause is not in the balance of the estimates alone:
+
+- the groups' means spread by about 34 ps at SS and 28 ps at FF, while the
+  registers within any one group spread by 12 ps at most, so the skew lies
+  between the groups;
+- between the tree step's placement estimates and the routed wires the groups
+  moved by +5 to +23 ps at SS and +15 to +31 ps at FF, unlike from group to
+  group, which no balance on estimates can foresee;
+- on top of that, every top group scales from SS to FF more than the slices'
+  trees, as above.
+
+So the balance is finished on the routed layout, where it can be measured. A
+delay cell in front of each tap is a BUFx4f, and the kit's SLVT, LVT and RVT
+BUFx4f share one footprint and one pin shape: swapping a cell's threshold
+voltage changes no wire and needs no new route. A swap from SLVT to RVT in
+front of a tap added about 13 to 16 ps at SS and 5 to 6 ps at FF on top 72,
+and one to LVT about 4 ps at SS and 1 ps at FF. Since a swap adds mostly
+slow-corner delay, each group's rise at SS also moves it at FF by about 0.37 of
+that, and the two corners are set together: the stage finds the narrowest
+windows, one at SS and one at FF, that every group of the top's registers can
+reach with the cells it has, and gives each group the middle of its range.
+Groups early at FF and late at SS (the dispatch slots of queues 2 and 3, the
+run bounds) rise furthest. The slices' taps aim at the mean of the top's
+groups at SS, so that the paths across the slice pins keep their balance, and
+the fill port stage's tap is one of the groups, at the registers' mean as
+before.
+
+``flow/scripts/clock_trim.tcl`` runs after routing and filling and before the
+timing ECO (``make trim-top``), in three sessions of one corner each, as the
+clock tree report reads them: FF to measure the groups, SS to choose the
+windows and swap the cells round by round on the measured SS arrivals (four
+rounds), and FF again to measure the result. Its report is
+``build/pnr/ipe_top/clock_trim.rpt``. On top 72 it moved 97 of the 753 delay
+cells (50 to LVT, 47 to RVT), and the spread of the top's registers fell from
+37.4 to 18.3 ps at SS and from 30.4 to 22.7 ps at FF. The timing ECO then ran
+on the trimmed layout as before, and the results of top 73:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top 72
+     - Top 73
+   * - Clock tree report, core_clk skew SS / TT / FF
+     - 37.4 / 27.3 / 30.5 ps
+     - 18.3 / 14.2 / 22.9 ps
+   * - Mean insertion at SS
+     - 540.9 ps
+     - 554.5 ps
+   * - Sign-off slack check, setup / hold
+     - +10.0 / +4.4 ps
+     - +15.7 / +5.3 ps
+   * - Flat timing, setup at SS / hold at FF (mode func)
+     - +13.0 / +12.6 ps
+     - +18.0 / +12.6 ps
+
+The mean insertion rises by 13.6 ps at SS, the cost of bringing the early
+groups up to the later ones. A first version of the stage read both corners
+in one session, taking each register's late arrival at SS and early arrival
+at FF without the derates; on this timer the early and late arrivals at one
+corner differ by about 4% beyond the derates, so its figures sat about 11 ps
+over the report's at SS, unevenly between the slices' taps and the top's
+groups. In flat timing the register that the fill inputs are referred to, in
+a slice, then arrived 29 ps after the fill port stage's registers at SS, and
+``fill_valid`` missed setup by 2.7 ps. Measuring midway between early and late, one corner a session,
+as the report does, gave the figures above. The item has left
+``tb/pending``.
