@@ -687,6 +687,22 @@ own 15 ps margin, in RVT cells, took three buffers (99 ps at SS) on that path.
 These paths are then kept from the later repairs until the global route's
 repair has run, and the timing ECO on the routed wires may size and pad them.
 
+The delay cells are chosen on placement estimates, and the routed wires move
+each group by its own amount, 5 to 23 ps at SS and 15 to 31 ps at FF on the
+first gated layout, where every group's gate and tree also scale from SS to FF
+more than the slices' trees. After routing and filling, before the timing ECO,
+a clock trim therefore measures every group on the extracted wires, one corner
+a session and midway between early and late arrival, and swaps delay cells
+between SLVT, LVT and RVT, which share one footprint and pin shape, so that no
+wire changes. A swap adds mostly slow-corner delay, about 2.7 ps at SS for
+each ps at FF, so the trim finds the narrowest pair of windows, one at SS and
+one at FF, that every group of the top's registers can reach, and sets each
+group in the middle of its range. The slices' taps aim at the mean of the top's
+groups at SS and the fill port stage's tap is one of the groups. On release
+3.0's top it swapped 97 of 753 delay cells and took the skew of the top's
+registers from 37.4 to 18.3 ps at SS and from 30.5 to 22.9 ps at FF, for
+13.6 ps more insertion at SS (``runs/top_gated_closure.rst``).
+
 Scan and clock gating
 ---------------------
 
