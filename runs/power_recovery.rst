@@ -131,8 +131,10 @@ Measured
 --------
 
 Release 3.0's record run (``runs/release_3_0.rst``) signed off slice 17 and
-top 72 from commit ef1faab with every fix of the plan in place. Its power
-checks give the tables below, written by the same script.
+top 73 from commit 58fa334 with every fix of the plan in place. Its power
+checks give the tables below, written by the same script. (The first record
+run, at commit ef1faab on top 72 before the clock trim, gave 289.96 mW for
+the block and 22.76 mW for the top's own cells.)
 
 .. include:: power/slice_3_0.rst
 
@@ -151,17 +153,17 @@ checks give the tables below, written by the same script.
        155.1 mW less for the four slices.
    * - Register gates at the top (run bounds, request spine, dispatch)
      - 8 to 11 mW of the top's own cells
-     - The top's own cells draw 22.76 mW against 33.35 mW, 10.59 mW less.
+     - The top's own cells draw 22.60 mW against 33.35 mW, 10.75 mW less.
        The flops fell from 14.68 to 5.77 mW, the data buffers from 8.17 to
-       7.10 mW and the combinational cells from 1.95 to 1.83 mW. The clock
-       tree fell only from 8.42 to 7.89 mW, because the gated groups took
+       7.06 mW and the combinational cells from 1.95 to 1.83 mW. The clock
+       tree fell only from 8.42 to 7.78 mW, because the gated groups took
        753 delay cells at their taps where top 63 had 217.
    * - Reorder bank gates
      - about 11 mW
      - The reorder banks' Liberty power fell from 15.11 to 3.99 mW (11.12
        mW).
 
-The block draws 289.96 mW against 466.75 mW at the base, 176.79 mW less.
+The block draws 289.80 mW against 466.75 mW at the base, 176.95 mW less.
 Gating coverage rose from 2.4% to 74.8% of the top's flops (dispatch 2,208 of
 2,244, request spine 2,944 of 2,972, run bounds 632 of 693). The slice's
 coverage is unchanged at 6,588 of 9,226 flops, since its new gates clock
@@ -190,7 +192,7 @@ estimate scales the measured figures by the duties:
 - The slice's own cells, 10.88 mW over the run, are taken at 0.25 / 0.131
   times that figure, about 20.8 mW. This overstates them, since the ungated
   part of the clock tree does not scale.
-- At the top, the own cells are taken at 1.0 / 0.526 times 22.76 mW, about
+- At the top, the own cells are taken at 1.0 / 0.526 times 22.60 mW, about
   43 mW, and the reorder banks at a duty of 0.5, about 7.6 mW.
 
 That gives about 81 mW a slice and about 380 mW for the block while lookups
