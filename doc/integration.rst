@@ -1150,16 +1150,19 @@ port's own enable. The top's run bounds, dispatch slots and both request spine
 stages have register clock gates too, 5,972 of the top's 7,987 flops in all.
 Every gate's test enable is ``scan_en``, so in shift mode every gate is open
 and the scan clock reaches every bank and register as before. The lookup and
-fill port stages stay ungated at the registers' mean, so the port budgets and
-the port skew are unchanged for you (port skew at the top 17.4 ps in the
-sign-off).
+fill port stages stay ungated at the registers' mean, so the port budgets are
+unchanged for you (port skew at the top in the sign-off: 9.5 ps for the core
+clock at FF, 20.7 ps for the scan clock at SS).
 
 For clock planning, the slice's clock pin now drives a tree whose bank
 branches switch only in enabled cycles, and the slice's views give its
 insertion as before (``build/views``, 183 ps mean at SS). The top's mean
-insertion is 540.9 ps at SS (release 2.0: 477.2 ps), because its gated
-groups carry more delay cells at their taps. The clock entry pin, the clock
-muxes and the modes are unchanged.
+insertion is 554.5 ps at SS, 413.9 ps at TT and 338.7 ps at FF (release 2.0:
+477.2, 363.8 and 303.5 ps), because its gated groups carry more delay cells at
+their taps, and after routing a clock trim sets those cells' threshold
+voltage so that the groups meet at SS and FF (skew of the top's registers
+18.3, 14.2 and 22.9 ps). The clock entry pin, the clock muxes and the modes
+are unchanged.
 
 Power and IR
 ~~~~~~~~~~~~
@@ -1172,8 +1175,8 @@ Power and IR
      - Block
    * - Whole workload run, signed off
      - 64.49 mW (release 2.0: 103.26 mW)
-     - 289.96 mW (release 2.0: 466.62 mW), of which the top's own cells
-       22.76 mW
+     - 289.80 mW (release 2.0: 466.62 mW), of which the top's own cells
+       22.60 mW
    * - While lookups stream at one a cycle, estimate
      - about 81 mW
      - about 380 mW
@@ -1203,14 +1206,16 @@ top 56 chains at its ports, none over 999 flops.
 Sign-off of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Both levels were signed off from a clean clone of commit ef1faab (the run
-records, section Release 3.0): SIGNOFF PASS on slice 17 (28 checks) and on top
-72 (29 checks, the power goals among them), with setup at SS of +24.0 ps and
-+10.0 ps and hold of +10.6 ps and +4.4 ps. Timed flat through four copies of
-slice 17, top 72 gives +13.0 ps of setup at SS and +12.6 ps of hold at FF. The
-project's clock tree report finds the skew of the top's own registers 37.4 ps
-at SS and 30.5 ps at FF against its 30 ps limit, which stays open. The sign-off
-command's own clock checks pass. The release bars were not run.
+Both levels were signed off from a clean clone of commit 58fa334 with an
+empty home folder (the run records, section Release 3.0): ``make signoff``
+gave SIGNOFF PASS on slice 17 (29 checks) and on top 73 (30 checks, the power
+goals among them), with setup at SS of +24.0 ps and +15.7 ps and hold of
++10.6 ps and +5.3 ps, and every project check passed on the same build. Timed
+flat through four copies of slice 17, top 73 gives +18.0 ps of setup at SS
+and +12.6 ps of hold at FF. The project's clock tree report finds the skew of
+the top's own registers 18.3 ps at SS and 22.9 ps at FF, within its 30 ps.
+The sign-off command's release bars then passed at both levels on the same
+build, and nothing is left on the pending list.
 
 Not delivered
 -------------
