@@ -37,10 +37,10 @@ bench-vectors:
 	@ls $(BENCH_VECTORS) | sed 's/^/bench-vectors: /'
 
 bench-slice: bench-vectors
-	$(SIGNOFF) run signoff/ipe_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_slice
+	$(SIGNOFF) run signoff/ipe_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench_slice
 
 bench-top: bench-vectors
-	$(SIGNOFF) run signoff/ipe_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench_top
+	$(SIGNOFF) run signoff/ipe_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench_top
 
 # The top's clock gates read copies of registers in other bands: prove each
 # equal to its original in every cycle after reset
@@ -69,6 +69,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) libs test-check-cells test-check-flow test-check-spares test-compare-layers test-power-breakdown
 	$(MAKE) bench
+	$(MAKE) prove-copies
 	$(MAKE) layouts
 	$(MAKE) test-project-checks
 	$(MAKE) check-floorplan-bad check-floorplan-slice check-floorplan-top
@@ -83,6 +84,7 @@ ci:
 signoff:
 	$(MAKE) layouts
 	$(MAKE) equiv-final
+	$(MAKE) prove-copies
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) project-checks CHECK_SLICE_NETLIST=build/pnr/ipe_slice/final_netlist.v CHECK_TOP_NETLIST=build/pnr/ipe_top/final_netlist.v
@@ -91,9 +93,10 @@ signoff:
 	$(MAKE) check-floorplan-slice check-floorplan-top
 	$(MAKE) check-spares spare-power
 
-# whole runs write to build/signoff, where the top finds the slice's verdict
+# whole runs write to build/signoff, where the top finds the slice's verdict;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-slice: bench-vectors
-	$(SIGNOFF) run signoff/ipe_slice.toml
+	$(SIGNOFF) run signoff/ipe_slice.toml $(SIGNOFF_ARGS)
 
 signoff-top: bench-vectors
-	$(SIGNOFF) run signoff/ipe_top.toml
+	$(SIGNOFF) run signoff/ipe_top.toml $(SIGNOFF_ARGS)
