@@ -13,6 +13,18 @@ create_generated_clock -name axi_clk -divide_by 2 -source [get_ports clk] [get_p
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# skew between the two clock pins
+# The chip may bring axi_clk to its pin up to 40 ps before or 20 ps after clk.
+# An early axi_clk costs the core-to-AXI setup and the AXI-to-core hold, and a
+# late one the other two, so each pair of clocks carries that part of the
+# window on top of the common uncertainty.
+set axi_clk_early 40
+set axi_clk_late 20
+set_clock_uncertainty -from core_clk -to axi_clk -setup [expr {21 + $axi_clk_early}]
+set_clock_uncertainty -from core_clk -to axi_clk -hold [expr {10 + $axi_clk_late}]
+set_clock_uncertainty -from axi_clk -to core_clk -setup [expr {21 + $axi_clk_late}]
+set_clock_uncertainty -from axi_clk -to core_clk -hold [expr {10 + $axi_clk_early}]
+
 # test controls
 # Functional operation holds scan_mode at 0, which selects clk and axi_clk at
 # both clock muxes and keeps the reset synchronizers in the path.
