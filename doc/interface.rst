@@ -81,7 +81,8 @@ any cycle. It is 0 while 256 lookups are outstanding (accepted and their
 results not yet taken), while the block is in core reset, and while an internal
 queue is full.
 
-The block sustains one lookup a cycle. If you offer a lookup in every cycle,
+With 20 engines a slice (``CONFIG`` bits 7:0), the block sustains one lookup
+a cycle. If you offer a lookup in every cycle,
 with successive lookups sent to the four slices in turn by hash shard, each
 positive in a Bloom filter, and ``result_ready`` held at 1, ``lookup_ready``
 stays at 1 once the pipeline has filled.
@@ -259,13 +260,16 @@ rising edge of ``axi_clk``. The slave has no protection inputs.
 The slave serves one transaction at a time. It raises ``s_axi_awready`` and
 ``s_axi_wready`` together, in the same cycle, once both ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are 1. It takes no new address until the response of the
-current transaction has been taken. When a read and a write are both offered
-and no transaction is in progress, the read is served first. A read and a
-write of one register offered together therefore return the value before the
-write.
+current transaction has been taken. At an ``axi_clk`` edge with no
+transaction in progress, the slave starts the read if one is offered, or else
+the write, and raises that transaction's ready signals in the next cycle. When
+a read and a write of one register are both offered at such an edge, the read
+returns the value before the write.
 
-The slave accepts nothing while the AXI4-Lite logic is in reset, nor while the
-core or any slice is in reset.
+The slave can still accept a read or a write at the 3rd ``axi_clk`` edge after
+``rst_n`` falls, and accepts nothing from the 4th edge until the core and every
+slice have left reset. After ``axi_rst_n`` falls it accepts nothing from the
+3rd ``axi_clk`` edge until its own reset ends.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -296,7 +300,8 @@ of release 2.1, so ``ID`` stays 0x1FE0_0003.
 Each ``RUN`` register gives the bounds of run r (0 to 7) in slice s (0 to 3).
 Run r uses fence indices base, base + 1, ... base + count - 1, each taken
 modulo 1,024. A count of 0 disables the run: its Bloom result is ignored and
-its ``mask`` bit is 0. Core reset sets every base and count to 0.
+its ``mask`` bit is 0. Core reset sets every base and count to 0. A read of
+``RUN`` accepted after ``rst_n`` falls returns the value before the reset or 0.
 
 A write applies its byte strobes to the register's present value:
 ``s_axi_wstrb[0]`` writes base bits 7:0, ``[1]`` base bits 9:8, ``[2]`` count
@@ -339,8 +344,8 @@ takes a stored count of 0 to 256 and is accepted, but takes a stored count of
    * - any other address, or bits 1:0 not zero
      - SLVERR; a read returns 0
 
-A lookup accepted after the write response of a ``RUN`` write has been given
-uses the new bounds.
+A lookup accepted at or after the first ``clk`` edge at which ``s_axi_bvalid``
+of a ``RUN`` write is 1 uses the new bounds.
 
 Concurrent requests
 -------------------
@@ -357,34 +362,34 @@ Concurrent requests
        accepted
      - It sees the word.
    * - A ``RUN`` write while searches of that run are in flight
-     - Each lookup in flight uses either the old or the new bounds of all
-       eight runs of its slice, taken in one cycle; which one is free. Lookups
-       accepted after the write response use the new bounds.
-   * - A lookup that finds an engine free, accepted more than 1 cycle before
-       the AW handshake of a ``RUN`` write
-     - It uses the old bounds.
+     - A lookup accepted before the first ``clk`` edge at which the write's
+       ``s_axi_bvalid`` is 1 uses either the old or the new bounds of all
+       eight runs of its slice, taken in one cycle. Which one is free.
    * - A ``RUN`` write after fill words
      - A lookup that uses the new bounds also sees every fill word accepted
        before the write's AW handshake.
-   * - An AXI read and write offered together
-     - The read is served first.
+   * - An AXI read and write both offered at an ``axi_clk`` edge with no
+       transaction in progress
+     - The read is started first.
    * - 256 lookups outstanding
      - ``lookup_ready`` stays 0 until a result is taken.
    * - ``result_ready`` held low
      - Results wait in the reorder buffer; none is lost or reordered.
-   * - A transfer in the cycle ``rst_n`` falls, or in the few cycles before
-       the reset takes effect
-     - A lookup accepted then may return no result. A fill accepted then may
-       or may not be written.
-   * - An AXI write accepted before a core reset
-     - If its response has not been given when the core reset takes effect,
-       it waits, is merged again with the reset values (base and count 0)
-       once the core reset ends, and is answered as that merge decides. If
-       its response comes first, the core reset then clears its effect. In
-       revisions 2 and 3, a write whose merged count was above 256 can therefore be
-       answered SLVERR just before a core reset, or be merged again after it
-       and answered OKAY (a strobe 0b1000 write of count bit 8 then stores a
-       count of 256).
+   * - A transfer accepted before ``rst_n`` falls, or at the 1st to 3rd
+       ``clk`` edge after it
+     - A lookup outstanding when ``rst_n`` falls, or accepted after it, may
+       return no result. A fill accepted before ``rst_n`` falls is written. A
+       fill accepted after it may or may not be written.
+   * - A ``RUN`` write accepted before ``rst_n`` falls, or at the 1st to 3rd
+       ``axi_clk`` edge after it
+     - If ``s_axi_bvalid`` is 1 at or before the 3rd ``axi_clk`` edge after
+       ``rst_n`` falls, the write was answered before the reset and reads back
+       0 after it. Otherwise it waits, is merged again with the reset values
+       (base and count 0) once the core reset ends, and is answered as that
+       merge decides. In revisions 2 and 3, a write whose merged count was
+       above 256 can therefore be answered SLVERR just before a core reset, or
+       be merged again after it and answered OKAY (a strobe 0b1000 write of
+       count bit 8 then stores a count of 256).
    * - ``axi_rst_n`` with an AXI write accepted and not yet answered
      - The write may or may not take effect. No response is given.
    * - A transfer in the first cycle after a reset ends
@@ -392,13 +397,15 @@ Concurrent requests
 
 The rule for a ``RUN`` write after fill words lets you write a run's Bloom
 blocks and fences and then its ``RUN`` register at once, without waiting for
-the words to reach the banks. For a lookup that finds an engine free, it
-follows from the two cycle bounds above. The AW handshake comes at least one
-cycle after the last of the fill words, so a lookup that uses the new bounds
-is accepted at most 2 cycles before that word and sees it. A lookup that waits
-for a free engine must keep the same order. The testbench run ``bounds``
-measures both bounds in every slice, and checks the rule with every engine of
-a slice busy.
+the words to reach the banks. It holds because a fill word never waits once
+the port has accepted it, outside a core reset, and is written into its bank
+at the 3rd ``clk`` edge after its transfer. A ``RUN`` write reaches the
+slice's run bounds at the 6th edge after its AW handshake or later, and a
+lookup takes the bounds 2 cycles after its Bloom read. A lookup that uses the
+new bounds therefore reads its Bloom blocks, and later its fences, after every
+fill word accepted before the AW handshake has been written. The testbench run
+``bounds`` measures in every slice from which cycle a lookup sees a fill word
+and uses new bounds, and checks the rule with every engine of a slice busy.
 
 Resets
 ------
