@@ -197,28 +197,41 @@ A step takes four cycles without contention. An engine whose request loses
 arbitration holds it and repeats cycle 2 until it is granted, unless the bank
 reads the same row for the winner, which grants it too.
 
-.. list-table:: Latency without contention
+.. list-table:: Latency without contention, from acceptance to the result's first offer
    :header-rows: 1
 
    * - Stage
      - Cycles
-   * - input register, hash, dispatch
-     - 3
-   * - spine to the slice and slice input register
-     - 3
-   * - Bloom probe (address, read, test, select)
+   * - input register and hash
+     - 1
+   * - dispatch queue
+     - 1
+   * - request spine, two stages
+     - 2
+   * - slice input queue
+     - 1
+   * - Bloom probe (read, test and select, found queue, dispatch register)
      - 4
-   * - engine load and 9 search steps
-     - 37
-   * - result queue and spine to the top
+   * - 9 search steps
+     - 36
+   * - engine result register
+     - 1
+   * - result queue (grant, write, output register)
      - 3
-   * - reorder buffer write, read and output register
+   * - response spine, two stages
+     - 2
+   * - reorder buffer (write, read, output queue)
      - 3
+   * - result output register
+     - 1
    * - total
-     - 53
+     - 55
 
-The bound is 64 cycles from acceptance to the result's first offer, which
-leaves 11 cycles of margin.
+The bound is 64 cycles, which leaves 9 cycles of margin. Each search step
+fewer takes 4 cycles off. A lookup with an empty mask goes from the dispatch
+register straight to the result queue, without the search and the engine's
+result register, and takes 18 cycles. The testbench run ``latency`` measures
+both figures at the ports.
 
 Throughput
 ~~~~~~~~~~
@@ -297,40 +310,45 @@ shorter runs show 596 of them, the others being just above 4). The command
 takes about 11 minutes with 14 workers. ``make model-test`` checks the static
 figures, and the batched model against a scalar model of the same registers.
 
-The round robin of each bank also bounds how long a lookup waits at a hot
-bank. With a fixed priority instead, lowest engine first, the slice still
-takes a lookup every 4 cycles, but an engine above the busy ones can wait
-hundreds of cycles for its bank:
+Latency under contention has no bound. A lookup waits at a hot bank behind
+the engines that reached it first, and how many there are depends on the keys
+that came before it. The round robin of each bank keeps that wait short. With
+a fixed priority instead, lowest engine first, the slice still takes a lookup
+every 4 cycles, but an engine above the busy ones can wait hundreds of cycles
+for its bank. The table gives the worst seen in the model's runs, not limits.
 
-.. list-table:: Worst result latency at the ports and worst wait of one bank request, in cycles, shared reads (``python3 model/fence_load.py --latency --workers 4``)
+.. list-table:: Worst result latency and worst wait of one bank request in the model, in cycles, shared reads, seeds 1 to 20 (``python3 model/fence_load.py --latency --long-seeds 20 --workers 4``)
    :header-rows: 1
 
    * - Runs
-     - Round robin
-     - Fixed priority
+     - Round robin (model, estimate at the ports, wait)
+     - Fixed priority (model, estimate at the ports, wait)
    * - 160 fences at base 0 (bank 0 busiest)
-     - 71, wait 9
-     - 181, wait 84
+     - 63, 75, 10
+     - 256, 268, 127
    * - 238 fences at base 498 (bank 2 busiest)
-     - 86, wait 12
-     - 995, wait 923
+     - 81, 93, 13
+     - 1,145, 1,157, 1,088
    * - 238 fences at base 287 or 799 (bank 1 or 3 busiest)
-     - 86, wait 11
-     - 1,068, wait 1,003
+     - 82, 94, 13
+     - 1,058, 1,070, 1,003
    * - the 620 pairs above 4, worst
-     - 91, wait 14
-     - 1,068, wait 1,003
+     - 84, 96, 14
+     - 1,220, 1,232, 1,088
 
-The model counts a lookup from its offer to the slice to the take of its
-result, over 40,000 cycles with seeds 1 to 3, and adds the 10 cycles by which
-the 53 of the latency table exceed a lone 9-step search in the model. A wait
-counts from an engine's first request cycle to its grant. With the round
-robin, no result of these runs therefore takes more than 71 cycles at 160
-fences or 86 at 238, both above the 64 of a lookup without contention. The
-testbench run ``workload`` fails when a result of its four hot-bank phases
-takes longer. Its keys take the gaps of each run in turn, for which the model
-gives 62 to 64 cycles with the round robin and 85 to 106 with the fixed
-priority.
+Each run lasts 41,000 cycles, and the model counts the last 40,000 of them
+from a lookup's offer to the slice to the take of its result. The table takes
+the worst of seeds 1 to 20 for each run. A wait counts from an engine's first
+request cycle to its grant. A lone 9-step search takes 43 cycles in the model
+and 55 at the ports (Latency without contention), so the estimate at the ports
+adds 12 cycles to the model's figure. With the round robin, the worst results
+seen are thus about 75 cycles at 160 fences and 94 at 238, both above the 64
+of a lookup without contention, and other seeds or longer runs can give more.
+The testbench run ``workload`` fails when a result of its hot-bank phases
+takes more than 71 cycles at 160 fences or 86 at 238. Its keys take the gaps
+of each run in turn, for which the model gives an estimate of 64 to 66 cycles
+at the ports with the round robin and 87 to 108 with the fixed priority, and
+the run measures 64 to 68 cycles on the RTL.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
