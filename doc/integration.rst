@@ -569,9 +569,11 @@ Start-up
 Hold ``scan_mode`` and ``scan_en`` at 0, run both clocks, and hold both resets
 low for their minimum times. Once the block's ready signals rise you can read
 ``ID`` and ``CONFIG`` to confirm the block. ``ID`` reads 0x1FE0_0001 on
-release 1.0 (revision 1) and 0x1FE0_0002 on releases 1.1 and 2.0 (revision
-2), which refuses an oversized run count (see Setting the run bounds). Core reset sets
-each run's base and count to 0, so all runs are disabled until you write them.
+release 1.0 (revision 1), 0x1FE0_0002 on releases 1.1 and 2.0 (revision 2),
+which refuses an oversized run count (see Setting the run bounds), and
+0x1FE0_0003 on releases 2.1 and 3.0 (revision 3), which also carries ``older``
+in result bit 29. Core reset sets each run's base and count to 0, so all runs
+are disabled until you write them.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -583,7 +585,8 @@ each run's base and count to 0, so all runs are disabled until you write them.
    * - 0x000
      - ``ID``
      - read
-     - 0x1FE0_0001 (revision 1), 0x1FE0_0002 (revision 2)
+     - 0x1FE0_0001 (revision 1), 0x1FE0_0002 (revision 2), 0x1FE0_0003
+       (revision 3)
    * - 0x004
      - ``CONFIG``
      - read
@@ -633,18 +636,18 @@ lookups accepted after it use the new bounds. Present ``AWVALID`` and
 ``WVALID`` together, because the slave raises ``AWREADY`` and ``WREADY``
 together once both are valid, and it serves one transaction at a time. The
 byte strobes are merged into the register's present value. A merged count
-above 256 is stored as 256 by revision 1, and refused by revision 2: the
-write is answered SLVERR and changes nothing, so the run keeps its old bounds
-and you must treat the response as a fault in your run sizing. A merged count
-of 256 or less is written in both revisions. The byte strobes, the responses
-and the error cases are in the interface document, section AXI4-Lite slave.
+above 256 is stored as 256 by revision 1, and refused by revisions 2 and 3.
+The write is then answered SLVERR and changes nothing, so the run keeps its
+old bounds and you must treat the response as a fault in your run sizing. A
+merged count of 256 or less is written in every revision. The byte strobes,
+the responses and the error cases are in the interface document, section
+AXI4-Lite slave.
 
-.. admonition:: To be checked against the interface document
-
-   A ``RUN`` write takes effect after every fill word accepted before its AW
-   handshake. You can therefore write a run's bounds as soon as the last fill
-   word of that run has been accepted at the fill port, and a lookup accepted
-   after the write response sees both the new bounds and the new words.
+A ``RUN`` write takes effect after every fill word accepted before its AW
+handshake. You can therefore write a run's bounds as soon as the last fill
+word of that run has been accepted at the fill port, and a lookup accepted
+once ``s_axi_bvalid`` of the write is 1 sees both the new bounds and the new
+words.
 
 Retiring a run
 ~~~~~~~~~~~~~~
@@ -682,6 +685,10 @@ accepted, one 64-bit word per transfer.
    * - 28
      - nopage
      - 1 when the key is below the first fence of the selected run
+   * - 29
+     - older
+     - 1 in revision 3 when a bit of ``mask`` above ``run`` is set, 0 in
+       revisions 1 and 2
    * - 39:32
      - mask
      - bit r set when run r has a non-zero count and its block tests
@@ -710,29 +717,35 @@ Ordering rules
    * - Case
      - Rule
    * - Fill word, then a lookup
-     - A lookup accepted 16 or more ``clk`` cycles after the fill transfer
-       sees the new word. An earlier one sees the old or the new word.
+     - A lookup accepted no earlier than 2 ``clk`` cycles before the fill
+       transfer sees the new word. An earlier one sees the old or the new
+       word.
    * - ``RUN`` write, then a lookup
-     - A lookup accepted after the write response uses the new bounds. A
-       lookup in flight uses the old or the new bounds of all eight runs of
-       its slice, taken in one cycle.
-   * - AXI4-Lite read and write offered together
-     - The read is served first and returns the value before the write.
+     - A lookup accepted at or after the first ``clk`` edge at which
+       ``s_axi_bvalid`` of the write is 1 uses the new bounds. An earlier one
+       uses the old or the new bounds of all eight runs of its slice, taken
+       in one cycle.
+   * - AXI4-Lite read and write both offered at an ``axi_clk`` edge with no
+       transaction in progress
+     - The read is started first and returns the value before the write.
    * - ``result_ready`` held low
      - Results wait in the block, and ``lookup_ready`` stays 0 once 256
        lookups are outstanding.
    * - Core reset
      - Outstanding lookups are dropped and sequence numbers start at 0.
        Filters and fences survive, but the run bounds are cleared, so you
-       write them again. A ``RUN`` write accepted before the reset takes
-       effect after it, and then its response is given.
+       write them again. A ``RUN`` write whose ``s_axi_bvalid`` is 1 at or
+       before the 3rd ``axi_clk`` edge after ``rst_n`` falls reads back 0
+       after the reset. Any other ``RUN`` write waits, is merged with the
+       reset values and is answered after the reset.
    * - ``axi_rst_n`` with a write not yet answered
      - The write may or may not take effect, and no response is given, so
        you write it again.
    * - Transfers near a falling ``rst_n``
-     - A lookup accepted in the cycle ``rst_n`` falls, or in the few cycles
-       before the reset takes effect, may return no result, and a fill
-       accepted then may or may not be written.
+     - A lookup outstanding when ``rst_n`` falls, or accepted at the 1st to
+       3rd ``clk`` edge after it, may return no result. A fill accepted before
+       ``rst_n`` falls is written, and one accepted after it may or may not
+       be written.
 
 The complete list of concurrent cases is in the interface document, section
 Concurrent requests, and the reorder rules behind the result order are in the
