@@ -899,3 +899,6 @@ Records
 * ``top_gated_closure.rst``: tops 66 to 72, the reorder buffer's placement
   region that closed setup, and the three attempts at the top's skew.
 * ``release_3_0.rst``: release 3.0 against release 2.0, and its record run.
+* ``contention_latency.rst``: the worst result latency of the hot-bank runs in
+  the model with seeds 1 to 20, converted to the ports with the measured 55
+  cycles of a lone search.
