@@ -490,7 +490,7 @@ class ScalarSlice:
 # Result latency of the hot-bank runs
 
 # result latency of a lone 9-step search at the ports
-PORT_LATENCY_9_STEPS = 53
+PORT_LATENCY_9_STEPS = 55
 
 
 def lone_latency(steps):
