@@ -96,6 +96,7 @@ set pad_cell BUFx2_ASAP7_75t_R
 global_route -start_incremental
 set padded 0
 set padded_pins {}
+set unpadded {}
 foreach path [hold_paths $hold_margin] {
   lassign $path slack pins
   set needed [expr { int(ceil(($hold_margin - $slack) / 12.0)) }]
@@ -121,6 +122,7 @@ foreach path [hold_paths $hold_margin] {
   }
   if { $chosen eq "" } {
     puts "eco: [lindex $pins end] hold [format %.1f $slack] ps, no pin on the path with setup slack to pad"
+    lappend unpadded $path
     continue
   }
   if { [get_full_name $chosen] in $padded_pins } {
@@ -137,6 +139,64 @@ foreach path [hold_paths $hold_margin] {
   }
 }
 puts "eco: $padded delay cells at hold ends"
+
+# Slow the cells of the hold paths that no delay cell could pay for, one
+# threshold step at a time from the path's end, where the cell's own setup
+# slack pays for the step. A flavor of the same cell keeps its footprint and
+# its wires.
+proc slower_flavor { master } {
+  if { [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] } {
+    return ""
+  }
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor] } {
+    return ""
+  }
+  set slower "${stem}[dict get {SL L L R} $flavor]"
+  foreach pattern $::env(ECO_DONT_USE) {
+    if { [string match $pattern $slower] } {
+      return ""
+    }
+  }
+  return $slower
+}
+
+proc hold_slack { pin_name } {
+  set worst ""
+  foreach mode {func shift} {
+    set_mode $mode
+    set slack [get_property [get_pins $pin_name] slack_min]
+    if { $slack ne "" && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  set_mode func
+  return $worst
+}
+
+set swapped 0
+foreach path $unpadded {
+  lassign $path slack pins
+  set end_pin [lindex $pins end]
+  foreach name [lreverse [lrange $pins 0 end-1]] {
+    if { [hold_slack $end_pin] >= $hold_margin } {
+      break
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set slower [slower_flavor [[$inst getMaster] getName]]
+    set setup_slack [get_property $pin slack_max]
+    if { $slower eq "" || $setup_slack eq "" || $setup_slack < 15.0 } {
+      continue
+    }
+    replace_cell [$inst getName] $slower
+    incr swapped
+    puts "eco: [$inst getName] to $slower for $end_pin, hold now [format %.1f [hold_slack $end_pin]] ps"
+  }
+}
+puts "eco: $swapped cells slowed by one threshold step at hold ends"
 
 # Space out every net that the repair left spanning the die between the bands,
 # over the channel between the slices, where no repeater can stand. Such a net
