@@ -8,6 +8,10 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+import netlist  # noqa: E402
+import scan_chains  # noqa: E402
+
 SITE_W = 0.054
 ROW_H = 0.27
 ROB_STEP_GRID = 0.432
@@ -258,6 +262,21 @@ def index_of(name):
     return (int(numbers[0]) if numbers else 0, name)
 
 
+def block_chains(path, master):
+    """(scan input, flops, scan output) of every chain of a hardened block's final netlist."""
+    try:
+        module = netlist.read(Path(path)).get(master)
+    except (netlist.NetlistError, OSError) as error:
+        sys.exit(f"floorplan: cannot read the chains of {master} from {path}: {error}")
+    if module is None:
+        sys.exit(f"floorplan: {path} has no module {master}")
+    chains, _ = scan_chains.trace_design(module, {}, "scan_in", "scan_out")
+    broken = [f"scan_in[{chain.input_bit}] {chain.error}" for chain in chains if chain.error]
+    if not chains or broken:
+        sys.exit(f"floorplan: the chains of {master} in {path} cannot be read: {'; '.join(broken) or 'none found'}")
+    return [(chain.input_bit, chain.flops, chain.output_bit) for chain in chains]
+
+
 def top_plan(summary, slice_size, pin_span):
     slice_w, slice_h = slice_size
     cells = summary["cell_area"] + summary["scan_extra"]
@@ -487,10 +506,13 @@ def spare_plan(plan, sizes, mix_path):
     spare_flops = sum(flops[mix] for *_, mix in clusters)
     plan["spare_flops"] = spare_flops
     if plan["level"] == "ipe_top":
-        room = top_chains * SCAN_CHAIN_LENGTH - plan["scan_flops"] - plan["flops_to_swap"]
+        slices = sum(1 for macro in plan["macros"] if macro["master"] == "ipe_slice")
+        ports = top_chains + slices * len(plan["slice_chains"])
+        slice_flops = slices * sum(flops for _, flops, _ in plan["slice_chains"])
+        room = ports * SCAN_CHAIN_LENGTH - plan["scan_flops"] - plan["flops_to_swap"] - slice_flops
         plan["spare_flop_room"] = room
         if spare_flops > room:
-            sys.exit(f"floorplan: {spare_flops} spare flops, but the top's {top_chains} chains have room for {room}")
+            sys.exit(f"floorplan: {spare_flops} spare flops, but the {ports} chains at the ports have room for {room}")
 
 
 def write_tcl(plan, path):
@@ -506,6 +528,9 @@ def write_tcl(plan, path):
         if "channels" in plan:
             boxes = " ".join("{" + " ".join(str(v) for v in box) + "}" for box in plan["channels"])
             out.write(f"set fp_channels {{{boxes}}}\n")
+        if "slice_chains" in plan:
+            chains = " ".join(f"{index} {flops}" for index, flops, _ in plan["slice_chains"])
+            out.write(f"set fp_block_chains {{ipe_slice {{{chains}}}}}\n")
         clusters = " ".join(f"{{{name} {x} {y} {mix}}}" for name, x, y, mix in plan["spare_clusters"])
         out.write(f"set fp_spare_clusters {{{clusters}}}\n")
         out.write("set fp_macros {\n")
@@ -527,6 +552,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, default=0.62)
     parser.add_argument("--out", required=True, help="stem of the .json, .tcl and .mk outputs")
+    parser.add_argument("--slice-netlist", help="the slice's final netlist, whose chains the top's chains lead into")
     parser.add_argument("--spare-mix", default=str(ROOT / "flow" / "scripts" / "spare_cells.tcl"),
                         help="script that gives the flops of each spare cluster mix")
     args = parser.parse_args()
@@ -552,6 +578,11 @@ def main():
             plan["notes"].append(f"height to width {plan['aspect']:.2f}, against about {TOP_ASPECT}")
         if len(plan["macros"]) != 6:
             sys.exit(f"floorplan: expected 4 slices and 2 reorder banks, found {len(plan['macros'])} macros")
+        if not args.slice_netlist:
+            sys.exit("floorplan: the top needs the slice's final netlist for its chain lengths")
+        plan["slice_chains"] = block_chains(args.slice_netlist, "ipe_slice")
+        lengths = [flops for _, flops, _ in plan["slice_chains"]]
+        print(f"floorplan: {len(lengths)} slice chains of {min(lengths)} to {max(lengths)} flops in {args.slice_netlist}")
 
     spare_plan(plan, sizes, args.spare_mix)
     print(f"floorplan: {len(plan['spare_clusters'])} spare clusters with {plan['spare_flops']} flops, every point of "

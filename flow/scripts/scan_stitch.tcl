@@ -46,17 +46,28 @@ proc clock_root { net depth } {
   return ""
 }
 
-# Find the chain ports that nothing drives yet
+# Find the chain ports that nothing drives yet, and those wired straight to a
+# hard block's chain input
 set free_inputs {}
+set block_inputs [dict create]
 foreach bterm [$block getBTerms] {
   if { [regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] } {
     set net [$bterm getNet]
-    set loads 0
+    set loads {}
     if { $net != "NULL" } {
-      set loads [llength [$net getITerms]]
+      set loads [$net getITerms]
     }
-    if { $loads == 0 } {
+    if { [llength $loads] == 0 } {
       lappend free_inputs $index
+      continue
+    }
+    foreach iterm $loads {
+      if { [[[$iterm getInst] getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> inner] } {
+        if { [llength $loads] != 1 } {
+          utl::error FLW 926 "scan_in\[$index\] reaches [llength $loads] pins, so a segment cannot lead it into [[$iterm getInst] getName]."
+        }
+        dict set block_inputs $index [list $iterm $inner]
+      }
     }
   }
 }
@@ -64,6 +75,23 @@ set free_inputs [lsort -integer $free_inputs]
 set chain_count [llength $free_inputs]
 if { $chain_count == 0 } {
   utl::error FLW 921 "No free scan_in port for the chains."
+}
+
+# Read the block chains' lengths, which the floorplan takes from the block's final netlist
+set block_lengths [dict create]
+if { [dict size $block_inputs] > 0 } {
+  source $::env(IPE_FLOORPLAN)
+  if { ![info exists fp_block_chains] } {
+    utl::error FLW 927 "The floorplan gives no chain lengths of the hard blocks."
+  }
+  dict for {port entry} $block_inputs {
+    lassign $entry iterm inner
+    set master [[[$iterm getInst] getMaster] getName]
+    if { ![dict exists $fp_block_chains $master $inner] } {
+      utl::error FLW 928 "The floorplan gives no length of chain $inner of $master."
+    }
+    dict set block_lengths $port [dict get $fp_block_chains $master $inner]
+  }
 }
 
 # Sort the scan flops by clock domain
@@ -124,10 +152,182 @@ proc distance { a b } {
   return [expr { abs($ax - $bx) + abs($ay - $by) }]
 }
 
-# Join the domains end to end, largest first, and cut the order into equal chains.
-# Each domain runs in the direction that starts it next to the end of the one before,
-# and the first ends next to the second, so that every lockup latch sits between
-# neighbours.
+# Cut the flops and the block chains into chains of equal length at the ports
+set chain_ports [lsort -integer [concat $free_inputs [dict keys $block_inputs]]]
+set total_at_ports [expr { $total + [tcl::mathop::+ 0 {*}[dict values $block_lengths]] }]
+set port_count [llength $chain_ports]
+set port_length [dict create]
+for { set i 0 } { $i < $port_count } { incr i } {
+  set length [expr { ($i + 1) * $total_at_ports / $port_count - $i * $total_at_ports / $port_count }]
+  if { $length > $max_length } {
+    utl::error FLW 925 "Chain [lindex $chain_ports $i] has $length flops, over $max_length."
+  }
+  dict set port_length [lindex $chain_ports $i] $length
+}
+
+# Manhattan distance from a point to the path that runs from start along y, then
+# along x to the end, and how far along the path its nearest point lies
+proc path_distance { px py start end } {
+  lassign $start sx sy
+  lassign $end ex ey
+  set low [expr { min($sy, $ey) }]
+  set high [expr { max($sy, $ey) }]
+  set near_y [expr { min(max($py, $low), $high) }]
+  set down [expr { abs($px - $sx) + abs($py - $near_y) }]
+  set left [expr { min($sx, $ex) }]
+  set right [expr { max($sx, $ex) }]
+  set near_x [expr { min(max($px, $left), $right) }]
+  set across [expr { abs($py - $ey) + abs($px - $near_x) }]
+  if { $down < $across } {
+    return [list $down [expr { abs($near_y - $sy) }]]
+  }
+  return [list $across [expr { abs($ey - $sy) + abs($near_x - $sx) }]]
+}
+
+# Give each block chain a segment of the block's clock domain ahead of it. The
+# segments of one block share the flops nearest the path from the ports to the
+# block's chain inputs, dealt in turn along the path, so that each segment
+# follows the path in short steps. Synchronizer stages are left to the level's
+# own chains.
+set segments [dict create]
+if { [dict size $block_inputs] > 0 } {
+  lassign $fp_west_pins west_low west_high
+  set dbu [$block getDbUnitsPerMicron]
+  set start [list [expr { round([lindex $fp_die 0] * $dbu) }] [expr { round(($west_low + $west_high) / 2 * $dbu) }]]
+
+  set wanted [dict create]
+  set block_ports [dict create]
+  set block_domain [dict create]
+  dict for {port entry} $block_inputs {
+    lassign $entry iterm inner
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set segment_length [expr { [dict get $port_length $port] - [dict get $block_lengths $port] }]
+    if { $segment_length < 0 } {
+      utl::error FLW 929 "Chain $inner of $name is longer than the [dict get $port_length $port] flops of a chain at the ports."
+    }
+    dict set segments $port [list]
+    dict incr wanted $name $segment_length
+    dict lappend block_ports $name $port
+    if { ![dict exists $block_domain $name] } {
+      set clock_pins [get_lib_pins -quiet [[$inst getMaster] getName]/*]
+      set roots {}
+      foreach lib_pin $clock_pins {
+        if { [get_property $lib_pin is_clock] } {
+          set clock_iterm [$inst findITerm [get_property $lib_pin name]]
+          if { $clock_iterm != "NULL" && [$clock_iterm getNet] != "NULL" } {
+            lappend roots [clock_root [$clock_iterm getNet] 0]
+          }
+        }
+      }
+      set roots [lsort -unique $roots]
+      if { [llength $roots] != 1 || ![dict exists $domains [lindex $roots 0]] } {
+        utl::error FLW 930 "Block $name has clock [join $roots {, }], not one domain of this level's flops."
+      }
+      dict set block_domain $name [lindex $roots 0]
+    }
+  }
+
+  # Take the flops nearest each block's path, nearest first over all blocks
+  set ends [dict create]
+  dict for {name ports} $block_ports {
+    set sum_x 0
+    set sum_y 0
+    foreach port $ports {
+      lassign [[lindex [dict get $block_inputs $port] 0] getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    dict set ends $name [list [expr { $sum_x / [llength $ports] }] [expr { $sum_y / [llength $ports] }]]
+  }
+  set candidates {}
+  dict for {name domain} $block_domain {
+    foreach inst [dict get $domains $domain] {
+      if { [is_sync_stage $inst] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lassign [path_distance $x $y $start [dict get $ends $name]] distance along
+      lappend candidates [list $distance $along $inst $name]
+    }
+  }
+  set taken [dict create]
+  set picked [dict create]
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance along inst name
+    if { [dict exists $taken $inst] || [dict get $wanted $name] == 0 } {
+      continue
+    }
+    dict set taken $inst $name
+    dict lappend picked $name [list $along $inst]
+    dict incr wanted $name -1
+  }
+  dict for {name count} $wanted {
+    if { $count > 0 } {
+      utl::error FLW 931 "Block $name lacks $count flops of its clock domain for its segments."
+    }
+  }
+
+  # Deal each block's flops along its path, one to each unfilled segment in turn.
+  # Each segment takes the flop of the step nearest its last one, and its last
+  # flop is the one that also lies nearest its chain input.
+  dict for {name ports} $block_ports {
+    set items [lsort -integer -index 0 [dict get $picked $name]]
+    set last [dict create]
+    set room [dict create]
+    foreach port $ports {
+      dict set last $port $start
+      dict set room $port [expr { [dict get $port_length $port] - [dict get $block_lengths $port] }]
+    }
+    while { [llength $items] > 0 } {
+      set open {}
+      foreach port [lsort -integer $ports] {
+        if { [dict get $room $port] > 0 } {
+          lappend open $port
+        }
+      }
+      set step [lrange $items 0 [llength $open]-1]
+      set items [lrange $items [llength $open] end]
+      foreach port $open {
+        lassign [dict get $last $port] last_x last_y
+        set best ""
+        foreach item $step {
+          lassign [[lindex $item 1] getLocation] x y
+          set cost [expr { abs($x - $last_x) + abs($y - $last_y) }]
+          if { [dict get $room $port] == 1 } {
+            lassign [[lindex [dict get $block_inputs $port] 0] getAvgXY] ok pin_x pin_y
+            set cost [expr { $cost + abs($x - $pin_x) + abs($y - $pin_y) }]
+          }
+          if { $best eq "" || $cost < $best_cost } {
+            set best $item
+            set best_cost $cost
+          }
+        }
+        set step [lsearch -all -inline -not -exact $step $best]
+        dict lappend segments $port [lindex $best 1]
+        dict set last $port [[lindex $best 1] getLocation]
+        dict incr room $port -1
+      }
+    }
+  }
+
+  # Leave the rest of each domain to the level's own chains
+  set rest [dict create]
+  dict for {root flops} $domains {
+    dict set rest $root {}
+    foreach inst $flops {
+      if { ![dict exists $taken $inst] } {
+        dict lappend rest $root $inst
+      }
+    }
+  }
+  set domains $rest
+}
+
+# Join the domains end to end, largest first, and cut the order into the level's
+# own chains. Each domain runs in the direction that starts it next to the end of
+# the one before, and the first ends next to the second, so that every lockup
+# latch sits between neighbours.
 set by_size {}
 dict for {root flops} $domains {
   lappend by_size [list [llength $flops] $root]
@@ -160,35 +360,45 @@ foreach run $runs {
     dict set domain_of $inst $root
   }
 }
-set chains {}
-for { set i 0 } { $i < $chain_count } { incr i } {
-  set first [expr { $i * $total / $chain_count }]
-  set last [expr { ($i + 1) * $total / $chain_count - 1 }]
+dict for {port flops} $segments {
+  foreach inst $flops {
+    dict set domain_of $inst [dict get $block_domain [[[lindex [dict get $block_inputs $port] 0] getInst] getName]]
+  }
+}
+set chains [dict create]
+set first 0
+foreach port $free_inputs {
+  set last [expr { $first + [dict get $port_length $port] - 1 }]
   set chain [lrange $ordered $first $last]
+  set first [expr { $last + 1 }]
 
   # Move a synchronizer stage off the end of the chain
   set end [expr { [llength $chain] - 1 }]
   for { set k $end } { $k >= 0 && [is_sync_stage [lindex $chain $k]] } { incr k -1 } { }
   if { $k < 0 } {
-    utl::error FLW 924 "Chain $i holds only synchronizer stages."
+    utl::error FLW 924 "Chain $port holds only synchronizer stages."
   }
   if { $k != $end } {
     set moved [lindex $chain $k]
     set chain [lreplace $chain $k $k]
     lappend chain $moved
   }
-  lappend chains $chain
+  dict set chains $port $chain
+}
+if { $first != [llength $ordered] } {
+  utl::error FLW 932 "The chains take $first of [llength $ordered] flops."
 }
 
-# Wire each chain from its scan_in to its scan_out
-set index 0
+# Wire each chain from its scan_in to its scan_out, or to the block chain that it leads into
 set latches 0
-foreach chain $chains {
-  set port [lindex $free_inputs $index]
-  set length [llength $chain]
-  if { $length > $max_length } {
-    utl::error FLW 925 "Chain $port has $length flops, over $max_length."
+set segment_flops 0
+foreach port $chain_ports {
+  if { [dict exists $segments $port] } {
+    set chain [dict get $segments $port]
+  } else {
+    set chain [dict get $chains $port]
   }
+  set length [llength $chain]
 
   set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
   set previous_inst ""
@@ -220,6 +430,28 @@ foreach chain $chains {
     }
   }
 
+  # Lead the segment into the block's chain, and note its wire from the ports' edge
+  if { [dict exists $segments $port] } {
+    lassign [dict get $block_inputs $port] iterm inner
+    if { $length > 0 } {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set wire 0
+    set from $start
+    foreach inst $chain {
+      set to [$inst getLocation]
+      set wire [expr { $wire + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1]) }]
+      set from $to
+    }
+    set wire [expr { ($wire + abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])) / double($dbu) }]
+    incr segment_flops $length
+    puts [format "scan stitch: chain %d, %d flops into %s chain %d of %d, %d at the port, about %.0f um of scan wire" \
+      $port $length [[$iterm getInst] getName] $inner [dict get $block_lengths $port] [dict get $port_length $port] $wire]
+    continue
+  }
+
   # Take the port off its tie, onto a net of its own when outputs share one constant net
   set out_port [$block findBTerm "scan_out\[$port\]"]
   set tie_net [$out_port getNet]
@@ -249,7 +481,6 @@ foreach chain $chains {
   $buffer setPlacementStatus PLACED
 
   puts "scan stitch: chain $port, $length flops"
-  incr index
 }
 # Drive scan_en from a cell so that the repair after placement builds its buffer tree;
 # a net driven straight from a port is left unbuffered when the ports are not buffered
@@ -276,4 +507,5 @@ if { !$enable_driven } {
 }
 
 global_connect
-puts "scan stitch: [llength $chains] chains, $total flops, $latches lockup latches, [llength $enable_loads] scan enables"
+puts "scan stitch: [llength $chain_ports] chains, $total flops, $segment_flops of them in [dict size $segments] segments,\
+  $total_at_ports at the ports, $latches lockup latches, [llength $enable_loads] scan enables"
