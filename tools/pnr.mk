@@ -135,9 +135,11 @@ views-slice:
 	  $(PNR_EXE) -exit -threads $(PNR_THREADS) $(PNR_ROOT)/flow/scripts/write_views.tcl > $(SLICE_WORK)/views_typical.log 2>&1
 	grep -h "^views:" $(SLICE_WORK)/views_slow.log $(SLICE_WORK)/views_fast.log $(SLICE_WORK)/views_typical.log
 
-$(TOP_WORK)/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT) $(PNR_ROOT)/flow/floorplan.py $(PNR_ROOT)/flow/scripts/spare_cells.tcl
+$(TOP_WORK)/floorplan.mk: $(TOP_NETLIST) $(SLICE_ABSTRACT) $(SLICE_RESULTS)/6_final.v $(PNR_ROOT)/flow/floorplan.py \
+  $(PNR_ROOT)/flow/scripts/spare_cells.tcl
 	mkdir -p $(TOP_WORK)
-	python3 $(PNR_ROOT)/flow/floorplan.py top --netlist $(TOP_NETLIST) --lef $(TOP_LEFS) --out $(TOP_WORK)/floorplan
+	python3 $(PNR_ROOT)/flow/floorplan.py top --netlist $(TOP_NETLIST) --lef $(TOP_LEFS) \
+	  --slice-netlist $(SLICE_RESULTS)/6_final.v --out $(TOP_WORK)/floorplan
 
 floorplan-top: $(TOP_WORK)/floorplan.mk
 	$(call pnr_make,ipe_top,$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC),SLICE_VIEWS=$(SLICE_RESULTS) floorplan,$(TOP_INPUTS))
