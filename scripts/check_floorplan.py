@@ -15,10 +15,12 @@ TOP_WEST = re.compile(r"^(lookup_|result_|scan_|clk$|rst_n$)")
 # The clock pins stand on the west edge at the clock trunk's entry, between the slice rows
 TOP_CLOCKS = re.compile(r"^(clk|scan_clk)$")
 TOP_SOUTH = re.compile(r"^(fill_|s_axi_|axi_clk$|axi_rst_n$)")
+# The top's chains at its ports: its own 8, and one ahead of each of the 4 slices' 12
 LEVELS = {
     "slice": {"top_layer": "M6", "chains": 12, "utilization": 0.62},
-    "top": {"top_layer": "M7", "chains": 8, "utilization": None},
+    "top": {"top_layer": "M7", "chains": 56, "utilization": None},
 }
+SLICE_MASTER = "ipe_slice"
 
 
 class Def:
@@ -227,8 +229,10 @@ def check_keepout(layout, report):
     report.check(covered == LOW_LAYERS, f"routing blockages on {sorted(covered)} over the keep-out")
 
 
-def trace_chains(layout):
-    """Follow each scan_in pin through buffers and scan flops to a scan_out pin."""
+def trace_chains(layout, blocks=None):
+    """Follow each scan_in pin through buffers and scan flops to a scan_out pin. A chain
+    that enters a block's chain goes on from that chain's end, with its length."""
+    blocks = blocks or {}
     net_of = {}
     for net, terms in layout.nets.items():
         for owner, pin in terms:
@@ -248,6 +252,8 @@ def trace_chains(layout):
                     found.append(("end", pin))
                 elif pin == "SI" and master.startswith("SDF"):
                     found.append(("flop", owner))
+                elif master in blocks and pin.startswith("scan_in["):
+                    found.append(("block", (owner, pin)))
                 elif pin == "D" and master.startswith("DLL") and (owner, "Q") in net_of:
                     stack.append(net_of[(owner, "Q")])
                 elif pin == "A" and master.startswith(("BUF", "HB", "INV")) and (owner, "Y") in net_of:
@@ -259,32 +265,74 @@ def trace_chains(layout):
         match = re.match(r"scan_in\[(\d+)\]", name)
         if not match:
             continue
-        net, length, end, visited = net_of.get(("PIN", name)), 0, None, set()
+        net, length, own, end, visited, parts = net_of.get(("PIN", name)), 0, 0, None, set(), []
         while net:
             hops = next_hop(net)
             ends = [target for kind, target in hops if kind == "end"]
-            flops = [target for kind, target in hops if kind == "flop" and target not in visited]
-            if ends or len(flops) != 1:
-                end = ends[0] if ends and not flops else None
+            steps = [(kind, target) for kind, target in hops if kind != "end" and target not in visited]
+            if ends or len(steps) != 1:
+                end = ends[0] if ends and not steps else None
                 break
-            visited.add(flops[0])
-            length += 1
-            net = net_of.get((flops[0], "QN"))
-        chains[int(match.group(1))] = (length, end)
+            kind, target = steps[0]
+            visited.add(target)
+            if kind == "flop":
+                length += 1
+                own += 1
+                net = net_of.get((target, "QN"))
+                continue
+
+            # step over the block's chain, noting the segment of this level's flops before it
+            owner, pin = target
+            inner = blocks[layout.components[owner][0]].get(int(pin[len("scan_in["):-1]))
+            if inner is None:
+                break
+            parts.append({"segment": own, "block": owner, "chain": pin, "flops": inner[0]})
+            length += inner[0]
+            own = 0
+            net = net_of.get((owner, inner[1]))
+        chains[int(match.group(1))] = (length, end, parts)
     return chains
 
 
-def check_chains(layout, expected, report):
-    chains = {index: chain for index, chain in trace_chains(layout).items() if chain[0] > 0}
-    lengths = [length for length, end in chains.values()]
-    report.check(len(chains) == expected, f"{len(chains)} stitched chains, expected {expected}")
+def check_chains(layout, expected, report, blocks=None):
+    chains = {index: chain for index, chain in trace_chains(layout, blocks).items() if chain[0] > 0}
+    lengths = [length for length, end, parts in chains.values()]
+    report.check(len(chains) == expected, f"{len(chains)} stitched chains at the ports, expected {expected}")
     if not lengths:
         return
-    open_ends = [index for index, (length, end) in chains.items() if end != f"scan_out[{index}]"]
+    open_ends = [index for index, (length, end, parts) in chains.items() if end != f"scan_out[{index}]"]
     report.check(not open_ends, "every chain ends on its own scan_out"
                  + (f"; not: {open_ends}" if open_ends else ""))
-    report.check(max(lengths) <= MAX_CHAIN, f"longest chain {max(lengths)} flops, limit {MAX_CHAIN}")
-    report.check(max(lengths) - min(lengths) <= 1, f"chains balanced, {min(lengths)} to {max(lengths)} flops")
+    report.check(max(lengths) <= MAX_CHAIN, f"longest chain at the ports {max(lengths)} flops, limit {MAX_CHAIN}")
+    report.check(max(lengths) - min(lengths) <= 1,
+                 f"chains balanced at the ports, {min(lengths)} to {max(lengths)} flops")
+    if not blocks:
+        return
+
+    # Every block chain is entered by one chain, behind a segment of this level's flops
+    parts = [part for length, end, chain_parts in chains.values() for part in chain_parts]
+    entered = {(part["block"], part["chain"]) for part in parts}
+    instances = [name for name, component in layout.components.items() if component[0] in blocks]
+    block_chains = sum(len(blocks[layout.components[name][0]]) for name in instances)
+    report.check(len(parts) == len(entered) == block_chains
+                 and all(len(chain_parts) <= 1 for length, end, chain_parts in chains.values()),
+                 f"{len(parts)} chains lead into the {block_chains} chains of {len(instances)} blocks, one each")
+    own = [length for length, end, chain_parts in chains.values() if not chain_parts]
+    if own and parts:
+        segments = [part["segment"] for part in parts]
+        inner = [part["flops"] for part in parts]
+        print(f"note: {len(own)} chains of this level's own flops hold {min(own)} to {max(own)}, and {len(parts)} "
+              f"segments of {min(segments)} to {max(segments)} flops lead into block chains of {min(inner)} to "
+              f"{max(inner)}")
+
+
+def block_chains(path):
+    """{scan_in index: (flops, scan_out pin)} of a hardened block's layout."""
+    print(f"check floorplan: block chains from {path}")
+    chains = trace_chains(Def(path))
+    if not chains or any(end is None or length == 0 for length, end, parts in chains.values()):
+        sys.exit(f"check floorplan: cannot trace every chain of {path}")
+    return {index: (length, end) for index, (length, end, parts) in chains.items()}
 
 
 def main():
@@ -294,6 +342,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stage", choices=["floorplan", "placed"], required=True)
+    parser.add_argument("--slice-def", help="the slice's layout, whose chains the top's chains lead into")
     args = parser.parse_args()
 
     targets = LEVELS[args.level]
@@ -310,7 +359,11 @@ def main():
     check_layers(layout, args.config, targets["top_layer"], report)
     if args.level == "top":
         check_keepout(layout, report)
-    if args.stage == "placed":
+    if args.stage == "placed" and args.level == "top":
+        if not args.slice_def:
+            sys.exit("check floorplan: the top's chains need the slice's layout (--slice-def)")
+        check_chains(layout, targets["chains"], report, {SLICE_MASTER: block_chains(args.slice_def)})
+    elif args.stage == "placed":
         check_chains(layout, targets["chains"], report)
     else:
         print("note: pins and chains are placed after global placement and are checked on a placed layout")
