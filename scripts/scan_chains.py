@@ -27,6 +27,7 @@ class Chain:
         self.latches = 0
         self.invert = 0
         self.path = []
+        self.parts = []
         self.error = None
 
 
@@ -132,6 +133,8 @@ class Design:
                 if inner is None or inner.error:
                     chain.error = f"enters {instance.name} chain {index}, which is not a good chain"
                     return chain
+                own = chain.flops - sum(before + flops for before, _, flops in chain.parts)
+                chain.parts.append((own, f"{instance.name} chain {index}", inner.flops))
                 chain.flops += inner.flops
                 chain.latches += inner.latches
                 chain.path.append(f"{instance.name}[{index}]")
@@ -250,6 +253,8 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--max-length", type=int, default=1000)
+    parser.add_argument("--max-spread", type=int, default=1,
+                        help="most flops by which two chains may differ at the ports")
     parser.add_argument("--testbench", type=Path, help="shift testbench to write")
     parser.add_argument("--clock", default="clk", help="port that clocks the shift")
     parser.add_argument("--set", action="append", default=[], metavar="PORT=VALUE",
@@ -282,7 +287,8 @@ def main():
     failed = False
     for chain in chains:
         target = f"scan_out[{chain.output_bit}]" if chain.output_bit is not None else "nowhere"
-        print(f"scan_chains: chain scan_in[{chain.input_bit}] to {target}: {chain.flops} flops, "
+        order = "".join(f" ({own} own flops, then {name} of {flops})" for own, name, flops in chain.parts)
+        print(f"scan_chains: chain scan_in[{chain.input_bit}] to {target}: {chain.flops} flops at the ports{order}, "
               f"{chain.latches} lockup latches, {'inverting' if chain.invert else 'not inverting'}")
         if chain.error:
             print(f"scan_chains: FAIL chain scan_in[{chain.input_bit}] {chain.error}")
@@ -300,6 +306,14 @@ def main():
     total = sum(lengths)
     print(f"scan_chains: {len(chains)} chains, {total} flops, longest {max(lengths, default=0)}, "
           f"shortest {min(lengths, default=0)}")
+    segments = [own for chain in chains for own, _, _ in chain.parts]
+    if segments:
+        print(f"scan_chains: {len(segments)} chains lead {min(segments)} to {max(segments)} own flops into a block's chain")
+    whole = [chain.flops for chain in chains if not chain.error]
+    if whole and max(whole) - min(whole) > arguments.max_spread:
+        print(f"scan_chains: FAIL, chains at the ports hold {min(whole)} to {max(whole)} flops, "
+              f"more than {arguments.max_spread} apart")
+        failed = True
     if failed:
         print(f"scan_chains: FAIL {arguments.netlist}")
         sys.exit(1)
