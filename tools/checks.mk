@@ -39,7 +39,7 @@ scan-chains-slice:
 	  --testbench $(CHECKS_DIR)/scan_slice/scan_shift_tb.sv
 	$(CHECKS_ROOT)/tools/scan_sim.sh $(CHECKS_DIR)/scan_slice/scan_shift_tb.sv $(CHECK_SLICE_NETLIST)
 
-# The top chains pass through the four slices, so the slice netlist is simulated too
+# The top's chains lead into the four slices' chains, so the slice netlist is simulated too
 scan-chains-top:
 	python3 $(CHECKS_ROOT)/scripts/scan_chains.py $(CHECK_TOP_NETLIST) ipe_top \
 	  --block ipe_slice=$(CHECK_SLICE_NETLIST) --clock scan_clk \
@@ -74,12 +74,19 @@ test-xprop:
 	$(call expect_failure,test-xprop,$(CHECKS_ROOT)/tools/xprop.sh rtl $(CHECKS_DIR)/xprop_bad/rtl \
 	  $(CHECKS_DIR)/xprop_bad,s_axi_rvalid is x)
 
-# The good pair must shift, the cut chain must fail the trace and the flop held out
-# of shift mode must fail the simulation
+# The good pair and the chains led into a block's chains must shift, the cut chain
+# must fail the trace, the chains of 1 to 5 flops at the ports must fail their
+# balance and the flop held out of shift mode must fail the simulation
 test-scan-chains:
 	python3 $(CHECKS_ROOT)/scripts/scan_chains.py $(CASES)/scan_chain_good.v scan_pair \
 	  --set scan_en=1 --testbench $(CHECKS_DIR)/scan_good/scan_shift_tb.sv
 	$(CHECKS_ROOT)/tools/scan_sim.sh $(CHECKS_DIR)/scan_good/scan_shift_tb.sv $(CASES)/scan_chain_good.v
+	python3 $(CHECKS_ROOT)/scripts/scan_chains.py $(CASES)/scan_chain_segments.v scan_top \
+	  --block scan_block=$(CASES)/scan_chain_segments.v --set scan_en=1 \
+	  --testbench $(CHECKS_DIR)/scan_segments/scan_shift_tb.sv
+	$(CHECKS_ROOT)/tools/scan_sim.sh $(CHECKS_DIR)/scan_segments/scan_shift_tb.sv $(CASES)/scan_chain_segments.v
+	$(call expect_failure,test-scan-chains-unbalanced,python3 $(CHECKS_ROOT)/scripts/scan_chains.py \
+	  $(CASES)/scan_chain_unbalanced.v scan_top --block scan_block=$(CASES)/scan_chain_unbalanced.v,chains at the ports hold 1 to 5 flops)
 	$(call expect_failure,test-scan-chains-broken,python3 $(CHECKS_ROOT)/scripts/scan_chains.py \
 	  $(CASES)/scan_chain_broken.v scan_pair,chain scan_in\[1\] broken after u_third.q_reg\[0\])
 	python3 $(CHECKS_ROOT)/scripts/scan_chains.py $(CASES)/scan_chain_no_enable.v scan_pair \
