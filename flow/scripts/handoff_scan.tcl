@@ -21,7 +21,7 @@ foreach {master path} $::env(SCAN_BLOCKS) {
     if { [regexp {^chain (\d+) \S+ scan_out\[(\d+)\] flops (\d+) latches (\d+) clock \S+ inverting (yes|no)$} $line \
           -> index output flops latches inverting] } {
       dict set block_chains $master $index [list $output $flops $latches [expr { $inverting eq "yes" }]]
-    } elseif { [string trim $line] ne "" && ![string match "#*" $line] } {
+    } elseif { [string trim $line] ne "" && ![string match "#*" $line] && ![regexp {^order \d+ } $line] } {
       fail "$path has a line not understood: $line"
     }
   }
@@ -95,6 +95,8 @@ foreach index [lsort -integer $inputs] {
   set flops 0
   set latches 0
   set clocks {}
+  set own 0
+  set parts {}
   while { 1 } {
     set found [chain_loads $net]
     if { [llength $found] != 1 } {
@@ -112,6 +114,11 @@ foreach index [lsort -integer $inputs] {
         fail "chain scan_in\[$index\] enters chain $inner of [$instance getName], which $master does not list"
       }
       lassign [dict get $block_chains $master $inner] output inner_flops inner_latches inner_inverted
+      if { $own > 0 } {
+        lappend parts "flops $own"
+      }
+      lappend parts "[$instance getName] chain $inner flops $inner_flops"
+      set own 0
       incr flops $inner_flops
       incr latches $inner_latches
       set inverted [expr { $inverted ^ $inner_inverted }]
@@ -129,6 +136,7 @@ foreach index [lsort -integer $inputs] {
     }
     if { $kind eq "flop" } {
       incr flops
+      incr own
       set inverted [expr { !$inverted }]
       set net [[$element findITerm QN] getNet]
     } else {
@@ -140,7 +148,10 @@ foreach index [lsort -integer $inputs] {
   if { [llength $clocks] != 1 || $clocks eq "none" } {
     fail "chain scan_in\[$index\] is clocked by [join $clocks {, }] in shift"
   }
-  lappend chains [list $index $element $flops $latches $clocks $inverted]
+  if { $own > 0 || [llength $parts] == 0 } {
+    lappend parts "flops $own"
+  }
+  lappend chains [list $index $element $flops $latches $clocks $inverted $parts]
 }
 
 # Write the chains
@@ -150,11 +161,15 @@ foreach clock [all_clocks] {
   puts $stream "# [get_name $clock] at the port [join [lmap pin [get_property $clock sources] {get_full_name $pin}] {, }],\
     period [format %.0f [get_property $clock period]] ps"
 }
-puts $stream "# chain, scan input, scan output, flops, lockup latches, shift clock, whether the output is inverted"
+puts $stream "# chain, scan input, scan output, flops at the ports, lockup latches, shift clock, whether the output is inverted"
 foreach chain $chains {
   lassign $chain index output flops latches clock inverted
   puts $stream "chain $index scan_in\[$index\] scan_out\[$output\] flops $flops latches $latches clock $clock\
     inverting [expr { $inverted ? "yes" : "no" }]"
+}
+puts $stream "# each chain's order from its scan input: flops of $design, then any block chain that it leads into"
+foreach chain $chains {
+  puts $stream "order [lindex $chain 0] [join [lindex $chain 6] {, }]"
 }
 close $stream
 set lengths [lmap chain $chains {lindex $chain 2}]
