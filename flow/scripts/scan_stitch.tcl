@@ -11,6 +11,10 @@ set ::ipe_test_ports {scan_clk scan_mode scan_en}
 # Synchronizer first stages, which must not end a chain
 set ::ipe_sync_patterns {*reset_sync* *slice_reset*}
 
+# Spare flops, which stay on the level's own chains, where the spare check and a
+# metal-only change expect a scan flop or a scan_out port after each of them
+set ::ipe_spare_flop_pattern spare_c*_flop*
+
 proc clock_root { net depth } {
   global ipe_test_ports
   if { $depth > 24 } {
@@ -184,18 +188,16 @@ proc path_distance { px py start end } {
   return [list $across [expr { abs($ey - $sy) + abs($near_x - $sx) }]]
 }
 
-# Give each block chain a segment of the block's clock domain ahead of it. The
-# segments of one block share the flops nearest the path from the ports to the
-# block's chain inputs, dealt in turn along the path, so that each segment
-# follows the path in short steps. Synchronizer stages are left to the level's
-# own chains.
+# Give each block chain a segment of the block's clock domain ahead of it, of
+# flops taken near the path from the chain ports to the block's chain input, so
+# that the segment follows that path in short steps and no scan wire crosses the
+# die. Synchronizer stages and spare flops are left to the level's own chains.
 set segments [dict create]
 if { [dict size $block_inputs] > 0 } {
   lassign $fp_west_pins west_low west_high
   set dbu [$block getDbUnitsPerMicron]
   set start [list [expr { round([lindex $fp_die 0] * $dbu) }] [expr { round(($west_low + $west_high) / 2 * $dbu) }]]
 
-  set wanted [dict create]
   set block_ports [dict create]
   set block_domain [dict create]
   dict for {port entry} $block_inputs {
@@ -207,7 +209,6 @@ if { [dict size $block_inputs] > 0 } {
       utl::error FLW 929 "Chain $inner of $name is longer than the [dict get $port_length $port] flops of a chain at the ports."
     }
     dict set segments $port [list]
-    dict incr wanted $name $segment_length
     dict lappend block_ports $name $port
     if { ![dict exists $block_domain $name] } {
       set clock_pins [get_lib_pins -quiet [[$inst getMaster] getName]/*]
@@ -228,87 +229,77 @@ if { [dict size $block_inputs] > 0 } {
     }
   }
 
-  # Take the flops nearest each block's path, nearest first over all blocks
-  set ends [dict create]
+  # Run each block's path to its chain input farthest from the ports, and spread
+  # each segment's flops evenly along the path to its own chain input
+  set targets {}
+  set candidates [dict create]
   dict for {name ports} $block_ports {
-    set sum_x 0
-    set sum_y 0
+    set block_end ""
     foreach port $ports {
-      lassign [[lindex [dict get $block_inputs $port] 0] getAvgXY] ok x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    dict set ends $name [list [expr { $sum_x / [llength $ports] }] [expr { $sum_y / [llength $ports] }]]
-  }
-  set candidates {}
-  dict for {name domain} $block_domain {
-    foreach inst [dict get $domains $domain] {
-      if { [is_sync_stage $inst] } {
-        continue
+      set pin [lrange [[lindex [dict get $block_inputs $port] 0] getAvgXY] 1 2]
+      set reach [expr { abs([lindex $pin 0] - [lindex $start 0]) + abs([lindex $pin 1] - [lindex $start 1]) }]
+      if { $block_end eq "" || $reach > $block_reach } {
+        set block_end $pin
+        set block_reach $reach
       }
-      lassign [$inst getLocation] x y
-      lassign [path_distance $x $y $start [dict get $ends $name]] distance along
-      lappend candidates [list $distance $along $inst $name]
     }
-  }
-  set taken [dict create]
-  set picked [dict create]
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate distance along inst name
-    if { [dict exists $taken $inst] || [dict get $wanted $name] == 0 } {
-      continue
+    foreach port $ports {
+      set pin [lrange [[lindex [dict get $block_inputs $port] 0] getAvgXY] 1 2]
+      set pin_along [lindex [path_distance {*}$pin $start $block_end] 1]
+      set count [expr { [dict get $port_length $port] - [dict get $block_lengths $port] }]
+      for { set j 0 } { $j < $count } { incr j } {
+        lappend targets [list [expr { ($j + 0.5) * $pin_along / $count }] $port $name]
+      }
     }
-    dict set taken $inst $name
-    dict lappend picked $name [list $along $inst]
-    dict incr wanted $name -1
-  }
-  dict for {name count} $wanted {
-    if { $count > 0 } {
-      utl::error FLW 931 "Block $name lacks $count flops of its clock domain for its segments."
+    set near {}
+    foreach inst [dict get $domains [dict get $block_domain $name]] {
+      if { ![is_sync_stage $inst] && ![string match $::ipe_spare_flop_pattern [$inst getName]] } {
+        lassign [path_distance {*}[$inst getLocation] $start $block_end] distance along
+        lappend near [list $along $distance $inst]
+      }
     }
+    dict set candidates $name [lsort -real -index 0 $near]
   }
 
-  # Deal each block's flops along its path, one to each unfilled segment in turn.
-  # Each segment takes the flop of the step nearest its last one, and its last
-  # flop is the one that also lies nearest its chain input.
-  dict for {name ports} $block_ports {
-    set items [lsort -integer -index 0 [dict get $picked $name]]
-    set last [dict create]
-    set room [dict create]
-    foreach port $ports {
-      dict set last $port $start
-      dict set room $port [expr { [dict get $port_length $port] - [dict get $block_lengths $port] }]
-    }
-    while { [llength $items] > 0 } {
-      set open {}
-      foreach port [lsort -integer $ports] {
-        if { [dict get $room $port] > 0 } {
-          lappend open $port
+  # Give each point along the paths, nearest the ports first, the free flop with
+  # the least distance from the path plus distance along it
+  set taken [dict create]
+  set along_of [dict create]
+  foreach target [lsort -real -index 0 $targets] {
+    lassign $target point port name
+    set near [dict get $candidates $name]
+    set right [expr { [lsearch -sorted -bisect -real -index 0 $near $point] + 1 }]
+    set left [expr { $right - 1 }]
+    set best ""
+    while { $left >= 0 || $right < [llength $near] } {
+      foreach index [list $left $right] {
+        if { $index < 0 || $index >= [llength $near] } {
+          continue
+        }
+        lassign [lindex $near $index] along distance inst
+        set cost [expr { $distance + abs($along - $point) }]
+        if { ![dict exists $taken $inst] && ($best eq "" || $cost < $best_cost) } {
+          set best $inst
+          set best_cost $cost
+          set best_along $along
         }
       }
-      set step [lrange $items 0 [llength $open]-1]
-      set items [lrange $items [llength $open] end]
-      foreach port $open {
-        lassign [dict get $last $port] last_x last_y
-        set best ""
-        foreach item $step {
-          lassign [[lindex $item 1] getLocation] x y
-          set cost [expr { abs($x - $last_x) + abs($y - $last_y) }]
-          if { [dict get $room $port] == 1 } {
-            lassign [[lindex [dict get $block_inputs $port] 0] getAvgXY] ok pin_x pin_y
-            set cost [expr { $cost + abs($x - $pin_x) + abs($y - $pin_y) }]
-          }
-          if { $best eq "" || $cost < $best_cost } {
-            set best $item
-            set best_cost $cost
-          }
-        }
-        set step [lsearch -all -inline -not -exact $step $best]
-        dict lappend segments $port [lindex $best 1]
-        dict set last $port [[lindex $best 1] getLocation]
-        dict incr room $port -1
+      incr left -1
+      incr right
+      set gap [expr { min($left >= 0 ? $point - [lindex $near $left 0] : Inf,
+                          $right < [llength $near] ? [lindex $near $right 0] - $point : Inf) }]
+      if { $best ne "" && $gap >= $best_cost } {
+        break
       }
     }
+    if { $best eq "" } {
+      utl::error FLW 931 "Block $name lacks flops of its clock domain for its segments."
+    }
+    dict set taken $best $name
+    dict lappend segments $port [list $best_along $best]
+  }
+  dict for {port flops} $segments {
+    dict set segments $port [lmap item [lsort -real -index 0 $flops] { lindex $item 1 }]
   }
 
   # Leave the rest of each domain to the level's own chains
