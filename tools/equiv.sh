@@ -71,6 +71,16 @@ remove=()
 gatesyn ref --top "$level" "${lib_flags[@]}" "${boxes[@]}" "${remove[@]}" -o "$work/in/ref.v" \
     --findings "$work/in/findings.txt" "${sources[@]}" > "$work/ref.log" 2>&1
 
+# The layout leads a segment of top flops into each slice chain, where the RTL
+# wires the slices' scan inputs to the ports. Tie those inputs off in both
+# designs, since they reach only the slices' scan flops, which scan_en holds.
+if [ $final = 1 ] && [ "$level" = ipe_top ]; then
+    for design in ref net; do
+        python3 "$project/scripts/tie_pin.py" "$work/in/$design.v" ipe_slice scan_in "$work/in/$design.v" \
+            --declared-in "$work/in/ref.v.boxes"
+    done
+fi
+
 # write the job
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<EOF
