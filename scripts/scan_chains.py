@@ -14,8 +14,8 @@ PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)\w*_ASAP7_75t_(L|R|SL)$")
 LATCH = re.compile(r"^D[HL]Lx\d+_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_(L|R|SL)$")
-# The top's chain ports cross the die to the far slices through up to 17 repair
-# and hold buffers, so the trace follows far more than that before it gives up
+# A step of the top's chains passes up to 10 repair and hold buffers, after its
+# scan_in ports, so the trace follows far more than that before it gives up
 SEARCH_DEPTH = 64
 
 

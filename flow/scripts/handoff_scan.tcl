@@ -39,8 +39,8 @@ foreach clock [all_clocks] {
   }
 }
 
-# Find the chain elements that a net reaches through buffers and inverters. The
-# top's chain ports reach the far slices through up to 17 repair and hold buffers.
+# Find the chain elements that a net reaches through buffers and inverters. A
+# step of the top's chains passes up to 10 repair and hold buffers.
 proc chain_loads {net} {
   set found {}
   set pending [list [list $net 0 0]]
