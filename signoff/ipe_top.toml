@@ -43,7 +43,7 @@ reason = "macro model, not design logic: read in two states, its test of address
 module = "fakeregfile_128x64"
 reason = "macro model, not design logic: read in two states, its test of address and write enable against x becomes a test against 0 and clears the array at every access of even parity"
 
-# test ports in functional mode, where slice chains pass straight through
+# test ports in functional mode
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -72,10 +72,10 @@ name = "shift"
 sdc = ["constraints/ipe_top_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "ipe_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
+reason = "the layout swaps every flop for its scan twin after the floorplan and stitches the chains after global placement, with a segment of top flops ahead of each slice chain input; those inputs reach only the slices' scan flops, which scan_en holds on their functional inputs"
 
 [[crossing]]
 scheme = "reset"
@@ -98,13 +98,6 @@ reason = "scan_mode bypasses the reset synchronizers, so in shift the pins drive
 # Bump feed points, generated from the routed grid in signoff/ipe_top_bumps.toml
 [power]
 mode = "func"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-to = ["u_slice*.scan_in"]
-modes = ["func"]
-reason = "the slices' chains start at the top's scan inputs, which hold still in functional mode; scan_en is 0, so no flop samples them"
 
 [[allow]]
 what = "latch"
