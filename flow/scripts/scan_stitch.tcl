@@ -147,6 +147,60 @@ proc is_sync_stage { inst } {
   return 0
 }
 
+# Registers that take a data port through at most two gates, or drive one
+# through at most one buffer. Their port budgets leave no room for a segment,
+# whose hops are longer than a chain's own and draw its flops along the path.
+proc is_port_register { inst } {
+  set pending [list [list [[$inst findITerm D] getNet] 2]]
+  while { [llength $pending] > 0 } {
+    lassign [lindex $pending end] net depth
+    set pending [lrange $pending 0 end-1]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if { ![string match scan_* [$bterm getName]] && [$bterm getIoType] eq "INPUT" } {
+        return 1
+      }
+    }
+    if { $depth == 0 } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if { ![$iterm isOutputSignal] || [regexp {^(DFF|SDF|DLL|DHL|ICG)} [[$driver getMaster] getName]] } {
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if { [$input isInputSignal] } {
+          lappend pending [list [$input getNet] [expr { $depth - 1 }]]
+        }
+      }
+    }
+  }
+  set output [[$inst findITerm QN] getNet]
+  if { $output == "NULL" } {
+    return 0
+  }
+  set nets [list $output]
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]] } {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  foreach net $nets {
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if { ![string match scan_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT" } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 
@@ -191,7 +245,8 @@ proc path_distance { px py start end } {
 # Give each block chain a segment of the block's clock domain ahead of it, of
 # flops taken near the path from the chain ports to the block's chain input, so
 # that the segment follows that path in short steps and no scan wire crosses the
-# die. Synchronizer stages and spare flops are left to the level's own chains.
+# die. Synchronizer stages, spare flops and port registers are left to the
+# level's own chains.
 set segments [dict create]
 if { [dict size $block_inputs] > 0 } {
   lassign $fp_west_pins west_low west_high
@@ -233,6 +288,7 @@ if { [dict size $block_inputs] > 0 } {
   # each segment's flops evenly along the path to its own chain input
   set targets {}
   set candidates [dict create]
+  set port_registers [dict create]
   dict for {name ports} $block_ports {
     set block_end ""
     foreach port $ports {
@@ -253,7 +309,13 @@ if { [dict size $block_inputs] > 0 } {
     }
     set near {}
     foreach inst [dict get $domains [dict get $block_domain $name]] {
-      if { ![is_sync_stage $inst] && ![string match $::ipe_spare_flop_pattern [$inst getName]] } {
+      if { [is_sync_stage $inst] || [string match $::ipe_spare_flop_pattern [$inst getName]] } {
+        continue
+      }
+      if { ![dict exists $port_registers $inst] } {
+        dict set port_registers $inst [is_port_register $inst]
+      }
+      if { ![dict get $port_registers $inst] } {
         lassign [path_distance {*}[$inst getLocation] $start $block_end] distance along
         lappend near [list $along $distance $inst]
       }
@@ -301,6 +363,7 @@ if { [dict size $block_inputs] > 0 } {
   dict for {port flops} $segments {
     dict set segments $port [lmap item [lsort -real -index 0 $flops] { lindex $item 1 }]
   }
+  puts "scan stitch: [llength [lsearch -all [dict values $port_registers] 1]] port registers kept off the segments"
 
   # Leave the rest of each domain to the level's own chains
   set rest [dict create]
