@@ -9,3 +9,8 @@ repair_design -max_wire_length 100
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 30 -skip_buffer_removal -verbose
 report_worst_slack -max
+
+# Buffer again any input whose buffer the repair took into a rebuilt cone of
+# logic, since every port must meet logic through a buffer. Inputs only: on
+# outputs the command adds a second buffer to every port.
+buffer_ports -inputs
