@@ -261,16 +261,12 @@ in the views of slice 10). Delay cells behind the AXI4-Lite clock mux bring
 the AXI4-Lite registers to the mean arrival of the core registers. The trunk
 is described in the plan, section Clock distribution.
 
-Because the constraints take the two pins as edge-aligned, any skew between
-them at the pins comes straight off the slack of the paths between the two
-clocks. In the sign-off's slack check of top 59, the core-to-AXI paths keep
-+100.0 ps of setup slack at SS and +41.8 ps of hold slack at FF, and the
-AXI-to-core paths +11.5 ps of setup slack at SS and +60.8 ps of hold slack at
-FF. An ``axi_clk`` that arrives early costs the core-to-AXI setup and the
-AXI-to-core hold, and one that arrives late costs the other two. So
-``axi_clk`` must reach its pin no more than 60.8 ps before ``clk`` reaches its
-pin and no more than 11.5 ps after it. Treat this window as a property of
-top 59, because it changes with each layout.
+The two pins may be skewed by at most 40 ps with ``axi_clk`` early and 20 ps
+with ``axi_clk`` late, at every corner. The constraints hold every layout of
+the top to that window. An ``axi_clk`` that arrives early costs the
+core-to-AXI setup and the AXI-to-core hold, and one that arrives late costs
+the other two, so the paths between the two clocks carry that part of the
+window as clock uncertainty on top of the common one.
 
 All three clocks were timed with 21 ps of setup and 10 ps of hold
 uncertainty, and the jitter of your clocks must fit within them.
