@@ -94,9 +94,13 @@ signoff:
 	$(MAKE) check-spares spare-power
 
 # whole runs write to build/signoff, where the top finds the slice's verdict;
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+# SIGNOFF_TOP_ARGS=--record (or SIGNOFF_SLICE_ARGS) renews that level's rows of
+# runs/signoff.csv after a change that moves its figures
+SIGNOFF_SLICE_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_TOP_ARGS ?= $(SIGNOFF_ARGS)
+
 signoff-slice: bench-vectors
-	$(SIGNOFF) run signoff/ipe_slice.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/ipe_slice.toml $(SIGNOFF_SLICE_ARGS)
 
 signoff-top: bench-vectors
-	$(SIGNOFF) run signoff/ipe_top.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/ipe_top.toml $(SIGNOFF_TOP_ARGS)
