@@ -188,7 +188,7 @@ foreach path $unpadded {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     set slower [slower_flavor [[$inst getMaster] getName]]
     set setup_slack [get_property $pin slack_max]
-    if { $slower eq "" || $setup_slack eq "" || $setup_slack < 15.0 } {
+    if { $slower eq "" || $setup_slack eq "" || $setup_slack < 8.0 } {
       continue
     }
     replace_cell [$inst getName] $slower
