@@ -390,8 +390,10 @@ Concurrent requests
        above 256 can therefore be answered SLVERR just before a core reset, or
        be merged again after it and answered OKAY (a strobe 0b1000 write of
        count bit 8 then stores a count of 256).
-   * - ``axi_rst_n`` with an AXI write accepted and not yet answered
-     - The write may or may not take effect. No response is given.
+   * - ``axi_rst_n`` with an AXI read or write accepted and its response not
+       yet taken
+     - A write may or may not take effect. No response is given, and a
+       response already offered is withdrawn.
    * - A transfer in the first cycle after a reset ends
      - It is accepted once the ready signal rises, and served normally.
 
@@ -437,21 +439,35 @@ ends a few cycles after it rises, as below.
 
    * - Event
      - Bound
-   * - ``lookup_ready``, ``fill_ready`` and ``result_valid`` are 0 after
-       ``rst_n`` falls
-     - from the 4th ``clk`` edge on
+   * - ``lookup_ready`` and ``fill_ready`` are 0 after ``rst_n`` falls
+     - at every ``clk`` edge from the 4th, the first that samples them at 0,
+       until the reset ends; a transfer can still be accepted at the 3rd
+   * - ``result_valid`` is 0 after ``rst_n`` falls
+     - at every ``clk`` edge from the 5th, the first that samples it at 0; a
+       result can still be taken at the 4th
    * - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 after
        ``rst_n`` falls
-     - from the 4th ``axi_clk`` edge on
+     - at every ``axi_clk`` edge from the 4th, the first that samples them at
+       0, until the core and every slice have left reset
    * - ``lookup_ready`` and ``fill_ready`` can be 1 after ``rst_n`` rises
      - from the 8th ``clk`` edge on, at the latest
    * - the AXI4-Lite slave accepts after ``rst_n`` rises
      - from the 8th ``axi_clk`` edge on, at the latest
-   * - ``s_axi_bvalid``, ``s_axi_rvalid`` and the AXI ready outputs are 0
-       after ``axi_rst_n`` falls
-     - from the 4th ``axi_clk`` edge on
+   * - ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 after ``axi_rst_n`` falls
+     - at every ``axi_clk`` edge while ``axi_rst_n`` is low, the 1st included
+   * - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 after
+       ``axi_rst_n`` falls
+     - at every ``axi_clk`` edge from the 3rd, the first that samples them at
+       0, until the slave's reset ends
    * - the AXI4-Lite slave accepts after ``axi_rst_n`` rises
      - from the 6th ``axi_clk`` edge on, at the latest
+
+A transfer at an edge before the first that samples its ready signal at 0 is
+accepted, and the concurrent cases above say what becomes of it.
+``s_axi_bvalid`` and ``s_axi_rvalid`` follow the ``axi_rst_n`` pin outside
+scan mode. They fall at most 74 ps after the pin at SS (one ``clk`` period
+less the AXI4-Lite output budget of 640 ps), a bound that the constraints
+hold.
 
 After ``rst_n`` the sequence numbers start again from 0, and every lookup
 that was outstanding is dropped. SRAM contents survive both resets, so you

@@ -724,9 +724,14 @@ registers from 37.4 to 18.3 ps at SS and from 30.5 to 22.9 ps at FF, for
 Scan and clock gating
 ---------------------
 
-Each slice has 12 balanced chains of at most 1,000 flops, with its scan ports
-in the RTL. The top has 8 chains of its own and brings the 48 slice chains to
-its ports. A chain holds one clock domain, or has a lockup latch where the
+Each slice has 12 balanced chains, with its scan ports in the RTL. A tester
+shifts the block's 56 chains together, so they are balanced as its ports see
+them. The top leads a segment of its own core-clock flops into each of the 48
+slice chains, sized so that segment and slice chain come to the common
+length, and cuts the rest of its flops into its 8 own chains. Each segment
+takes the flops nearest the way from its port to its slice's pin. Every chain
+at the ports then holds 801 or 802 flops (44,890 in all), at most 1,000. A
+chain holds one clock domain, or has a lockup latch where the
 domain changes, and no chain ends on a synchronizer's first stage. Clock gates
 (``ipe_clock_gate``, an ICG cell with its test enable on ``scan_en``) cover
 the engines, the Bloom stage and every Bloom and fence bank's clock in the
@@ -857,13 +862,14 @@ come to 2.55 uW a flop in the slice and 1.59 uW at the top (``make
 spare-power``). The slice's 57 spare flops take 0.15 mW of its 103 mW, the
 top's 53 take 0.08 mW, and the whole block's about 0.66 mW.
 
-The spares add 57 flops to the slice's 9,155 registers, and its 12 chains then
-hold 767 or 768 flops each. The top's 8 chains, which the package fixes, can
-hold 8,000 flops. With 7,923 registers chained, that leaves room for 77 spare
-flops. The top uses 53, one for each cluster, and its chains hold 997 flops
-each. The floorplan script reads the chain count from the package and the
-flops of each mix from the insertion script, and stops when the spare flops
-would not fit.
+The spares add flops to the slice's registers, and its 12 chains then hold
+768 or 769 flops each. The block's 56 chains, which the package fixes, can
+hold 56,000 flops at 1,000 a chain, and hold 44,890 with the spares, which
+leaves room for about 11,100 more. The top uses 53 spare flops, one for each
+cluster, on its own chains. The floorplan script reads the chain count from
+the package, the slice's chain lengths from its final netlist and the flops of
+each mix from the insertion script, and stops when the spare flops would not
+fit.
 
 Clusters
 ~~~~~~~~
