@@ -17,20 +17,20 @@ ipe_slice,wire_length_um,448410
 ipe_top,bench_latency_cycles,55
 ipe_top,bench_lookups_per_kcycle,1000
 ipe_top,bench_search_step_cycles,4
-ipe_top,cell_area_um2,7643.96
+ipe_top,cell_area_um2,7850.43
 ipe_top,core_area_um2,187810
 ipe_top,die_area_um2,187810
-ipe_top,excepted_endpoints,124
+ipe_top,excepted_endpoints,128
 ipe_top,exceptions,10
-ipe_top,hold_slack_ns,0.00528
+ipe_top,hold_slack_ns,0.001693
 ipe_top,max_delays_ns,0.714
 ipe_top,period_ns,0.714
-ipe_top,power_mw,289.801
-ipe_top,setup_slack_ns,0.015708
-ipe_top,synth_cells,29987
+ipe_top,power_mw,290.027
+ipe_top,setup_slack_ns,0.00062
+ipe_top,synth_cells,29703
 ipe_top,timed_endpoints,34724
-ipe_top,top_cells_power_mw,22.6045
-ipe_top,wire_length_um,931371
+ipe_top,top_cells_power_mw,22.8309
+ipe_top,wire_length_um,923459
 ipe_top_eco2,bench_latency_cycles,55
 ipe_top_eco2,bench_lookups_per_kcycle,1000
 ipe_top_eco2,bench_search_step_cycles,4
