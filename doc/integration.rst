@@ -277,10 +277,10 @@ one core period.
 The table gives the insertion delay from each clock pin to the top's
 registers, taken midway between early and late arrival, with the clock pins
 of the slices and the reorder banks left out. It comes from the project's
-clock tree report on top 59. These figures change with each layout of the
-top, so they are kept in this table alone.
+clock tree report on top 75, the top of release 3.1. These figures change with
+each layout of the top, so they are kept in this table alone.
 
-.. list-table:: Insertion delay in ps, clock tree report on top 59
+.. list-table:: Insertion delay in ps, clock tree report on top 75
    :header-rows: 1
 
    * - Clock
@@ -291,58 +291,58 @@ top, so they are kept in this table alone.
      - Max
    * - ``core_clk``
      - SS
-     - 7,855
-     - 487.8
-     - 497.2
-     - 511.7
+     - 7,918
+     - 578.4
+     - 590.7
+     - 600.3
    * - ``core_clk``
      - TT
-     - 7,855
-     - 367.6
-     - 377.8
-     - 390.1
+     - 7,918
+     - 431.6
+     - 437.4
+     - 444.1
    * - ``core_clk``
      - FF
-     - 7,855
-     - 302.5
-     - 314.2
-     - 329.1
+     - 7,918
+     - 341.3
+     - 353.2
+     - 366.1
    * - ``axi_clk``
      - SS
      - 69
-     - 493.5
-     - 494.6
-     - 495.6
+     - 552.9
+     - 553.8
+     - 554.6
    * - ``axi_clk``
      - TT
      - 69
-     - 376.5
-     - 378.2
-     - 380.0
+     - 421.4
+     - 422.1
+     - 423.0
    * - ``axi_clk``
      - FF
      - 69
-     - 313.6
-     - 315.7
-     - 318.1
+     - 350.6
+     - 351.3
+     - 352.0
    * - ``scan_clk``
      - SS
-     - 7,924
-     - 524.0
-     - 535.1
-     - 549.7
+     - 7,987
+     - 571.1
+     - 626.2
+     - 636.2
    * - ``scan_clk``
      - TT
-     - 7,924
-     - 391.8
-     - 403.0
-     - 415.4
+     - 7,987
+     - 426.5
+     - 461.5
+     - 468.5
    * - ``scan_clk``
      - FF
-     - 7,924
-     - 320.6
-     - 332.4
-     - 347.4
+     - 7,987
+     - 348.8
+     - 370.9
+     - 384.0
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), as
 in the kit's Liberty files.
@@ -516,39 +516,36 @@ The block has two modes, set by two pins that you hold static in each mode.
 In shift mode the reset pins drive the reset nets directly and are timed
 against ``scan_clk``. No other combination of the two pins is constrained.
 
-The block has 56 chains, all on ``scan_clk`` in shift. ``scan_in[7:0]`` and
-``scan_out[7:0]`` are the top's chains, and bits 8 + 12s to 19 + 12s are
-the twelve chains of slice s (0 to 3). The figures come from the chain trace
-of the routed netlists of top 59 and slice 10, whose shift simulation through
-all chains compared 13,169 bits without a mismatch.
+The block has 56 chains, all on ``scan_clk`` in shift, and a tester shifts
+them together. ``scan_in[7:0]`` and ``scan_out[7:0]`` carry the top's own
+chains. Bit 8 + 12s + k carries chain k of slice s (s from 0 to 3, k from 0
+to 11): a segment of the top's core registers, placed along the way from the
+pin to the slice, leads into the slice's chain. The segments are sized so
+that every chain holds 801 or 802 flops at the ports, so a pattern loads in
+802 shift cycles. Each scan flop drives the next from its inverted output, so
+a chain of an odd number of flops inverts. The figures come from the chain
+trace of the routed netlists of top 75 and slice 17, whose shift simulation
+through all 56 chains compared 1,870 bits without a mismatch.
+The hand-off views' scan description gives every chain's length, order and
+inversion.
 
-.. list-table:: Scan chains, top 59 and slice 10
+.. list-table:: Scan chains at the ports, top 75 and slice 17
    :header-rows: 1
 
    * - Chains
      - Ports
-     - Flops per chain
-     - Output inverted
-   * - top 0, 1, 3, 4, 6
-     - ``scan_in`` and ``scan_out`` bits 0, 1, 3, 4, 6
-     - 990
-     - no
-   * - top 2, 5, 7
-     - bits 2, 5, 7
-     - 991
-     - yes
-   * - slice s, chains 3, 7, 11
-     - bits 11 + 12s, 15 + 12s, 19 + 12s
-     - 756
-     - no
-   * - slice s, the other nine
-     - bits 8 + 12s to 19 + 12s, except the above
-     - 755
-     - yes
+     - Flops
+   * - the top's chains 0 to 7
+     - ``scan_in`` and ``scan_out`` bits 0 to 7
+     - 801 or 802
+   * - slice s, chain k
+     - bit 8 + 12s + k
+     - 32 to 34 of the top's flops, then the slice's chain of 768 or 769, so
+       801 or 802
 
 Chain 7 passes from the AXI4-Lite registers to the core registers through one
-lockup latch. The longest chain takes 991 shift cycles to load, and all 56
-hold 44,175 flops. Clock gates take their test enable from ``scan_en``.
+lockup latch. All 56 chains hold 44,890 flops, the spare flops among them.
+Clock gates take their test enable from ``scan_en``.
 
 Programming the engine
 ----------------------
@@ -567,7 +564,7 @@ low for their minimum times. Once the block's ready signals rise you can read
 ``ID`` and ``CONFIG`` to confirm the block. ``ID`` reads 0x1FE0_0001 on
 release 1.0 (revision 1), 0x1FE0_0002 on releases 1.1 and 2.0 (revision 2),
 which refuses an oversized run count (see Setting the run bounds), and
-0x1FE0_0003 on releases 2.1 and 3.0 (revision 3), which also carries ``older``
+0x1FE0_0003 on releases 2.1, 3.0 and 3.1 (revision 3), which also carries ``older``
 in result bit 29. Core reset sets each run's base and count to 0, so all runs
 are disabled until you write them.
 
@@ -1225,6 +1222,56 @@ and +12.6 ps of hold at FF. The project's clock tree report finds the skew of
 the top's own registers 18.3 ps at SS and 22.9 ps at FF, within its 30 ps.
 The sign-off command's release bars then passed at both levels on the same
 build, and nothing is left on the pending list.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with three changes at the top. Its slice is
+release 3.0's slice 17, and its top is a new layout, top 75. Take the top's
+views anew from ``make views``. The slice's views are unchanged, and so are
+the outline, pins, macro places, grid, bumps, registers and ``ID``
+(0x1FE0_0003).
+
+What changes
+~~~~~~~~~~~~
+
+- Reset entry. ``lookup_ready`` and ``fill_ready`` are 0 from the 4th ``clk``
+  edge after ``rst_n`` falls, and the AXI4-Lite readies from the 3rd
+  ``axi_clk`` edge after ``axi_rst_n`` falls, the edges at which the logic
+  behind each port is cleared. Release 3.0 could accept a lookup, a fill word
+  or an AXI4-Lite transfer at that edge and then lose it.
+- Response valids in reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 at
+  every ``axi_clk`` edge while ``axi_rst_n`` is low, as the AMBA AXI protocol
+  specification, section Reset, asks. They are gated by the ``axi_rst_n`` pin
+  outside scan mode, so the block now has a path from that input to those two
+  outputs, at most 74 ps at SS. Release 3.0 held them for three edges.
+- Scan chains. Each of the 56 chains holds 801 or 802 flops at the ports
+  (release 3.0: up to 999), so a pattern loads in 802 shift cycles. Chains 8
+  to 55 now begin with 32 to 34 of the top's flops before the slice's chain,
+  so a chain's contents, order and inversion at the ports change (section
+  Scan and test, and the views' scan description).
+- Clock window. The constraints now time the paths between ``axi_clk`` and
+  ``clk`` with the pins up to 40 ps apart with ``axi_clk`` early and 20 ps
+  with it late (section Clocks). Top 75 meets it with +18.1 ps of setup left
+  at SS and +48.6 ps of hold at FF on those paths.
+
+Sign-off of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were signed off from a clean clone of commit 23c1cd2 with an
+empty home folder (the run records, section Release 3.1): ``make signoff``
+gave SIGNOFF PASS on slice 17 (29 checks) and on top 75 (29 checks, with its
+record written), with setup at SS of +24.0 ps and +0.6 ps and hold of
++10.6 ps and +1.7 ps, and every project check passed on the same build.
+The top's worst setup and hold are on fill port bits, so the fill port's
+window is nearly used up in this layout. Timed flat through four copies of
+slice 17, top 75 gives +5.9 ps of setup at SS and +5.7 ps of hold. The top's
+registers are within 21.9 ps of each other at SS and 24.7 ps at FF, and the
+block takes 290.03 mW over the workload run, 22.83 mW of it in the top's own
+cells, with a static drop of 1.07% on ``VDD`` and 0.93% on ``VSS`` at the
+top. The sign-off command's release bars then passed at both levels on the
+same build, with the top held to its new record, and nothing is left on the
+pending list.
 
 Not delivered
 -------------
