@@ -760,6 +760,24 @@ something.
      - 7
      - 0
      - 380.11 x 494.10
+   * - top 74
+     - see note
+     - GDS, reset mend and ``axi_clk`` window
+     - +6.1
+     - 0
+     - +2.4
+     - 10
+     - not kept
+     - 380.11 x 494.10
+   * - top 75
+     - see note
+     - GDS and views, chains balanced at the ports, release 3.1
+     - +0.6
+     - 0
+     - +1.7
+     - 21
+     - 0
+     - 380.11 x 494.10
 
 Slice utilization at the floorplan is 62.0% to 62.1% in every slice run. The
 top's utilization, with the slices counted as macros, is 80% up to run 8 and
@@ -826,6 +844,16 @@ Top 73 is top 72's layout with the clock trim after routing
 (``top_gated_closure.rst``): the same placement, tree and routes, with 97 of
 its 753 delay cells moved from SLVT to LVT or RVT before the timing ECO. Its
 figures are those of the release 3.0 record run.
+Top 74 takes the reset mend at the ports and the ``axi_clk`` window in the
+constraints (``release_3_1.rst``), on slice 17. Its first timing ECO left the
+fill port's bits 53 and 54 at -0.2 ps of hold at FF in shift. The ECO then
+learned to slow a hold path's cells by one threshold step where no delay cell
+fits, and run again on the same trimmed database. The row gives that second
+ECO's slack (``--only timing``), and the detailed route's markers of the first
+were not kept. Top 75 adds the chains balanced at the ports, on slice 17,
+which the new stitch rebuilds bit for bit. With the ECO's step limited to
+cells of 15 ps of setup slack, its fill port missed hold by 0.02 ps at FF in
+shift; at 8 ps it passed. Its figures are those of the release 3.1 record run.
 
 Records
 -------
@@ -899,6 +927,9 @@ Records
 * ``top_gated_closure.rst``: tops 66 to 72, the reorder buffer's placement
   region that closed setup, and the three attempts at the top's skew.
 * ``release_3_0.rst``: release 3.0 against release 2.0, and its record run.
+* ``release_3_1.rst``: the reset entry at the ports, the chains balanced at
+  the ports and the ``axi_clk`` window, tops 74 and 75, release 3.1 against
+  release 3.0, and its record run.
 * ``contention_latency.rst``: the worst result latency of the hot-bank runs in
   the model with seeds 1 to 20, converted to the ports with the measured 55
   cycles of a lone search.
